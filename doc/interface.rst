@@ -300,10 +300,20 @@ Let ``aa`` and ``a0`` be the same ``axi_clk`` cycles for ``s_axi_aresetn``.
    * - ``cpl_valid_o``, ``st_valid_o``
      - ``ca+3`` until the unit has new work
      -
+   * - ``st_last_o``
+     - ``ca+3`` until the next store beat
+     -
+   * - ``exc_fault_o``
+     - ``ca+3`` until the next completion
+     -
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid``, ``s_axi_rvalid``
      - ``aa+1`` to ``a0+2``
      - ``a0+3``
+
+``st_tag_o``, ``st_index_o``, ``st_mask_o``, ``st_data_o``, ``cpl_tag_o``,
+``exc_elem_o`` and ``exc_flags_o`` are not reset and keep the value they have in
+``ca+3`` until the next store beat or completion.
 
 Transfers in cycles ``ca`` to ``ca+2`` are real (a completion, a store beat).
 Operations that have not completed by ``ca+2`` are cancelled. Beats taken up to

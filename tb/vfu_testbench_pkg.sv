@@ -2767,6 +2767,7 @@ package vfu_testbench_pkg;
       logic [23:0] pattern_three;
       int first_tag;
       int store_tag;
+      int reset_edge;
 
       cycle_limit = 30000;
       start_run();
@@ -2826,6 +2827,34 @@ package vfu_testbench_pkg;
       push_store(17, 64);
       wait_quiet();
       check_counters("after a core reset mid-arith");
+
+      // one-cycle core reset after a store and a faulting completion
+      // The reset is one cycle long because the idle store path then sees the reset edge only while the reset
+      // pipeline holds its clock gate open.
+      memory = '0;
+      for (int e = 0; e < 64; e++) memory[32 * e +: 32] = 32'h3F80_0001;
+      push_load(29, 64, 0, memory, ORDER_IN_ORDER, 2);
+      push_store(5, 64);
+      wait_quiet();
+      push_op(make_arith(OPCODE_VMUL, 1'b0, 30, 29, 29, 0, 64));
+      wait_quiet();
+      wait_cycles(4);
+      if (!check(sampled_st_last && sampled_exc_fault)) begin
+        report($sformatf("st_last_o %0d exc_fault_o %0d before the one-cycle core reset, expected both high",
+                         sampled_st_last, sampled_exc_fault));
+      end
+      core_reset_pulse(1);
+      reset_edge = core_reset_low_edge;
+      while (cycle < reset_edge + 12) begin
+        next_core_tick();
+        if (cycle < reset_edge + 3) continue;
+        if (!check(!sampled_st_last && !sampled_exc_fault)) begin
+          report($sformatf("st_last_o %0d exc_fault_o %0d in ca+%0d of a one-cycle core reset, expected low from ca+3",
+                           sampled_st_last, sampled_exc_fault, cycle - reset_edge));
+        end
+      end
+      wait_ready(40, "a one-cycle core reset");
+      check_counters("after a one-cycle core reset");
 
       reset_release_issue();
 
