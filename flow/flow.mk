@@ -65,14 +65,13 @@ $(FLOW_BUILD)/$(1)/5_2_detail_route.odb: $(FLOW_BUILD)/$(1)/5_1_global_route.odb
 $(FLOW_BUILD)/$(1)/5_3_antennas.odb: $(FLOW_BUILD)/$(1)/5_2_detail_route.odb flow/scripts/antennas.tcl
 	$$(call flow_stage,$(1),antennas,5_3_antennas)
 
-$(FLOW_BUILD)/$(1)/6_1_fill.odb: $(FLOW_BUILD)/$(1)/5_3_antennas.odb flow/scripts/fill.tcl
-	$$(call flow_stage,$(1),fill,6_1_fill)
+$(FLOW_BUILD)/$(1)/6_1_fill.odb: $(FLOW_BUILD)/$(1)/$(FILL_SOURCE_$(1)).odb flow/scripts/fill.tcl
+	$$(call flow_stage,$(1),fill,6_1_fill) FILL_SOURCE=$(FILL_SOURCE_$(1))
 
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_1_fill.odb flow/scripts/final.tcl
 	$$(call flow_stage,$(1),final,6_final)
 
 # Repair on the extracted wires, with only the changed nets routed again.
-# It is not yet in the chain to GDS, since it has not run to the end.
 $(FLOW_BUILD)/$(1)/5_3_antennas.spef: $(FLOW_BUILD)/$(1)/5_3_antennas.odb flow/scripts/extract.tcl
 	$$(call flow_stage,$(1),extract,5_3_extract)
 
@@ -98,6 +97,10 @@ $(1)-eco: $(FLOW_BUILD)/$(1)/5_4_eco.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb
 $(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
 endef
+
+# Both levels are filled after their repair on the extracted wires.
+FILL_SOURCE_vfu_lane = 5_4_eco
+FILL_SOURCE_kelso_vfu = 5_4_eco
 
 $(eval $(call flow_level,vfu_lane,floorplan_lane,pdn_lane,cts))
 $(eval $(call flow_level,kelso_vfu,floorplan_top,pdn_top,cts_top))

@@ -76,6 +76,30 @@ lef = "build/flow/vfu_lane/views/vfu_lane.lef"
 gds = "build/flow/vfu_lane/6_final.gds"
 lib = { slow = "build/flow/vfu_lane/views/vfu_lane_slow.lib", typical = "build/flow/vfu_lane/views/vfu_lane_typical.lib", fast = "build/flow/vfu_lane/views/vfu_lane_fast.lib" }
 
+# UNUSED PORT BITS
+[[allow]]
+what = "unread_input"
+names = ["iss_op_i[48]", "iss_op_i[49]", "iss_op_i[50]", "iss_op_i[51]", "iss_op_i[52]", "iss_op_i[53]",
+         "iss_op_i[54]", "iss_op_i[55]", "iss_op_i[56]", "iss_op_i[57]", "iss_op_i[58]", "iss_op_i[59]",
+         "iss_op_i[60]", "iss_op_i[61]", "iss_op_i[62]", "iss_op_i[63]"]
+reason = "bits 63:48 of the operation word are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the slave decodes word addresses only"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
+         "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable register field lies in bits 31:24 (the widest is PATTERNk, bits 23:0)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

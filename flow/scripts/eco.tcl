@@ -1,7 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 load_stage $::stage_dir/5_3_antennas.odb
-set block [ord::get_db_block]
 
 # EXTRACTED TIMING
 # The last setup and hold misses are judged on the routed wires, extracted
@@ -10,81 +9,111 @@ read_spef -corner slow $::stage_dir/5_3_antennas.spef
 read_spef -corner fast $::stage_dir/5_3_antennas.spef
 report_stage 5_4_eco_before
 
-# Cell, master and place of every instance before repair, so that the nets
-# of new, resized and moved cells can be found afterwards.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# THRESHOLD-VOLTAGE SWAPS
+# The kit's flavours of a cell share one layout, so a cell swapped in place
+# keeps its wires and the routed database needs no new routing. Repair with
+# new buffers was tried first: its detailed routing stopped twice on a scan
+# enable pin that had lost its access point (DRT-1231) on a net the repair
+# had not touched.
+set setup_margin 2
+set hold_margin $::env(HOLD_MARGIN)
+set swaps {}
 
-# REPAIR
-# Unchanged cells are locked through legalization, so that only new and
-# resized cells move.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CTS_ROUTING_LAYERS)
-foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-# Global routing runs again first, on its own stage's settings, so that the
-# incremental routing below starts from every net's guides.
-pin_access
-global_route -congestion_iterations 50
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 2 -repair_tns 100
-repair_hold
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc flavour {master} {
+  if { [regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt] } {
+    return [list $base $vt]
   }
+  return {}
 }
-set_placement_padding -global -left 0 -right 0
-detailed_placement -max_displacement $::legal_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Nets whose pins are new, resized or moved lose their wires and are routed
-# again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name]
-       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set changed [$net getName] $net
+proc path_cells {path} {
+  set cells [dict create]
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if { $cell ne "" } {
+      dict set cells [get_full_name $cell] $cell
     }
   }
+  return [dict values $cells]
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+
+proc swap_cell {cell vt} {
+  set master [get_property $cell ref_name]
+  set parts [flavour $master]
+  if { $parts eq "" || [string match ICG* $master] } {
+    return ""
+  }
+  lassign $parts base old
+  if { $old eq $vt || [get_lib_cells -quiet */$base$vt] eq "" } {
+    return ""
+  }
+  replace_cell $cell $base$vt
+  return $master
+}
+
+proc worst {kind} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
+
+# Setup at SS: every cell on a failing path goes to SLVT.
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max [sta::time_ui_sta $setup_margin]]
+  set count 0
+  foreach path $paths {
+    foreach cell [path_cells $path] {
+      set old [swap_cell $cell SL]
+      if { $old ne "" } {
+        lappend swaps [list $cell $old setup]
+        incr count
+      }
+    }
+  }
+  puts [format "ECO setup round %d: %d paths, %d cells to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $round [llength $paths] $count [worst max] [worst min]]
+  if { $count == 0 } {
+    break
   }
 }
-puts "ECO: [dict size $changed] nets of new, resized or moved cells routed again"
-global_route -end_incremental -verbose
 
-detailed_route \
-  -output_drc $::stage_dir/reports/5_4_eco_drc.rpt \
-  -verbose 1
-set report $::stage_dir/reports/5_4_eco_antennas.rpt
-set rounds 0
-while { [check_antennas -report_file $report] > 0 && $rounds < 3 } {
-  repair_antennas -iterations 1
-  detailed_route -output_drc $::stage_dir/reports/5_4_eco_drc.rpt -verbose 1
-  incr rounds
+# Hold at FF: buffers on a failing path go to RVT, one at a time, and a swap
+# that takes setup lower, and below its margin, is undone.
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max [sta::time_ui_sta $hold_margin]]
+  set count 0
+  foreach path $paths {
+    foreach cell [path_cells $path] {
+      if { ![string match BUF* [get_property $cell ref_name]] } {
+        continue
+      }
+      set before [worst max]
+      set old [swap_cell $cell R]
+      if { $old eq "" } {
+        continue
+      }
+      if { [worst max] < min($before, $setup_margin) } {
+        replace_cell $cell $old
+        continue
+      }
+      lappend swaps [list $cell $old hold]
+      incr count
+    }
+  }
+  puts [format "ECO hold round %d: %d paths, %d buffers to RVT, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $round [llength $paths] $count [worst max] [worst min]]
+  if { $count == 0 } {
+    break
+  }
 }
-global_connect
 
+set report [open $::stage_dir/reports/5_4_eco_swaps.rpt w]
+foreach swap $swaps {
+  lassign $swap cell old reason
+  puts $report "$reason [get_full_name $cell] $old [get_property $cell ref_name]"
+}
+close $report
+puts "ECO: [llength $swaps] cells swapped in place"
+
+report_stage 5_4_eco
 save_stage 5_4_eco

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
-load_stage $::stage_dir/5_3_antennas.odb
+load_stage $::stage_dir/$::env(FILL_SOURCE).odb
 
 # FILLER CELLS
 # Every row is filled, so that the wells and rails run through.
