@@ -86,8 +86,9 @@ First review
      - medium
      - The divider is clocked from the trunk at 150 to 250 ps, and the
        phase arrives early enough for two registers.
-     - clock insertion and skew script (``make clock-insertion-check``), not yet
-       run on both routed levels
+     - clock insertion and skew script (``make clock-insertion-check``) on both
+       routed levels: ``axi_clk`` at most 463.3 ps, its divider register at
+       156.5 ps (runs L9 and T8)
    * - R8
      - One crossbar for loads, routed B and stores needed 16 crossbar cycles in
        every 8-cycle interval, halving throughput.
@@ -201,8 +202,9 @@ Smaller points
      - The lane's 330 ps of clock insertion does not hold in RVT.
      - low
      - The clock tree is LVT.
-     - clock insertion and skew script (``make clock-insertion-check``), not yet
-       run on both routed levels
+     - clock insertion and skew script (``make clock-insertion-check``) on both
+       routed levels: ``core_clk`` at most 514.1 ps, skew 72.9 ps (runs L9
+       and T8)
    * - P11
      - Hold buffers at the macro inputs were missing from the cell count.
      - low

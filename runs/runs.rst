@@ -140,10 +140,34 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - not routed
      - see ``first_pass.rst``
+   * - L9
+     - ``vfu_lane``, one pipe
+     - 196da9f, flow 3debbee
+     - L8 with the repair stage on extracted wires; GDS, views and a full
+       sign-off run (FAIL: slack, and record on a stale row)
+     - -2.4
+     - -6.3
+     - -1.2 (FF)
+     - 0
+     - 0
+     - 4,504
+   * - T8
+     - ``kelso_vfu``
+     - ab837b6, flow e85b00a to routing, 3debbee from repair
+     - GDS, views and a full sign-off run on the lane's views of L9 (FAIL:
+       slack, electrical, clocks, levels); flat timing -79.5 ps
+     - -13.5
+     - -188
+     - -4.5 (SS)
+     - 0
+     - 0
+     - 35,535
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
 sign-off run of L7), ``first_pass.rst`` (runs L8 and T8 and the trials of
-the top's tree). The pictures in ``pictures/`` show the placed top of run T8
-and the placed and routed lane of run L8, drawn by
-``scripts/layout_picture.tcl`` at 0.2 um a pixel.
+the top's tree), ``second_pass.rst`` (run L9, and T8 from routing to
+sign-off). The pictures in ``pictures/`` show the placed top of run T8, the
+routed top of T8 after repair and the routed lane of L9, drawn by
+``scripts/layout_picture.tcl`` at 0.2 um a pixel; the placed lane is that of
+L8.

@@ -103,6 +103,9 @@ def drops(level, path):
     for figures in (check.get("figures"), report.get("figures")):
         if worst is None and isinstance(figures, dict):
             worst = figures.get("ir_drop_pct")
+    # A check's own figures carry the value beside its recording state.
+    if isinstance(worst, dict) and "value" in worst:
+        worst = worst["value"]
     if isinstance(worst, bool) or not isinstance(worst, (int, float, type(None))):
         raise Unread(f"{path}: figure ir_drop_pct reads {worst!r}")
     if not rails and worst is None:
