@@ -155,12 +155,12 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - ``kelso_vfu``
      - ab837b6, flow e85b00a to routing, 3debbee from repair
      - GDS, views and a full sign-off run on the lane's views of L9 (FAIL:
-       slack, electrical, clocks, levels); flat timing -79.5 ps
+       ir, slack, clocks, electrical, levels, drc); flat timing -79.5 ps
      - -13.5
      - -188
      - -4.5 (SS)
      - 0
-     - 0
+     - 0 from the router, 6 M4.S.2 at sign-off
      - 35,535
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),

@@ -182,6 +182,7 @@ threads), and DRC alone. It passed 23 checks and failed these::
     clocks      slew/func/TT: 118.58 ps (at most 60), u_clock_divider.div_q$_DFF_P_/CLK; 56 of 3092 pins over
     electrical  slew/func/SS: 16 pins over; worst u_sequencer.entry_q[12]$_DFFE_PP_/D 7.953 ns (at most 0.32)
     levels      vfu_lane: build/signoff/vfu_lane/report.json says FAIL
+    drc         rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm' at (0.24, 104.75) and 5 more
 
 - The repair stage read the top's setup at +0.7 ps in the flow's session,
   whose port drivers and two loaded corners differ from sign-off's; the
@@ -196,6 +197,12 @@ threads), and DRC alone. It passed 23 checks and failed these::
 - The IR drop is read with each rail's supply on six M9 pin shapes. The
   specification puts bumps on a 50 um pitch over the block, so the top's
   supply points do not yet follow it.
+- DRC, on 106 of the die's 527 windows that the sign-off command drew, found
+  six M4.S.2 markers at x = 0.24 um (y = 82.09, 83.15 and 104.75 um): the
+  west pins are 0.24 um long on M4 and the wires that meet them start 8 nm
+  further in. The other 47,547 markers lie in 16 rules that stock blocks
+  break too. A first DRC run on two threads was stopped at 45 windows so
+  that the run could start again on eight, on the repaired GDS.
 - The first run of this kind read 9.64 mW and passed IR with 1.39%: it
   started while the lane's own run was rewriting its report, so the lanes'
   power was left out. Its figures are not used; the run above started after

@@ -34,7 +34,7 @@ TCL
 GOOD_ODB=$lane/3_4_detail_place.odb BAD_ODB=$work/bad.odb openroad -no_init -exit "$work/spoil.tcl" > "$work/spoil.log" 2>&1
 
 set +e
-make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=$PWD/flow/vfu_lane/config.mk \
+make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN_CONFIG=$PWD/flow/vfu_lane/config.mk \
   WORK_HOME=$PWD/$lane NUM_CORES=4 run RUN_SCRIPT=$PWD/scripts/flow_check.tcl RUN_LOG_NAME_STEM=flow_check_selftest \
   CHECK_ODB=$work/bad.odb CHECK_SDC=$work/bad.sdc > "$work/check.log" 2>&1
 status=$?

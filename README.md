@@ -14,9 +14,9 @@ The design is **not signed off**. Both levels are routed to GDS with their
 hand-off views, and each has had a full sign-off run. The lane (L9) misses
 only setup by 2.4 ps and hold by 1.2 ps. The top (T8) misses setup by
 13.5 ps and hold by 4.5 ps on its lane views, clock slew at the divider
-register, input slew on the nets of one shared tie cell and its share of
-the IR drop. Flat timing across both levels misses setup by 79.5 ps on
-paths from the top into lane 3.
+register, input slew on the nets of one shared tie cell, its share of the
+IR drop and six DRC markers at west-edge pins. Flat timing across both
+levels misses setup by 79.5 ps on paths from the top into lane 3.
 
 ## Targets and results
 
@@ -76,7 +76,7 @@ Closed:
   design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
   crossings, placement, macros, grid, routing, power, lvs, corners,
   parasitics, sdc, constrained, exceptions, goals); its figures are recorded
-  in `runs/signoff.csv`. DRC ran apart from the rest.
+  in `runs/signoff.csv`. DRC ran apart from the rest and fails (below).
 - Scan shift through all 74 chains and the four-state reset check pass on
   both final netlists (`make scan-shift-check`, `make reset-x-check` with
   `DFT_LANE_ODB` and `DFT_TOP_ODB` set to the final databases).
@@ -104,7 +104,11 @@ Open (each in `signoff/pending` with its figure):
   load.
 - Top clocks: slew 118.6 ps at TT on 56 clock pins around the divider
   register, which is tapped from the trunk early by design (limit 60 ps).
-- Top DRC: DRC_STATUS.
+- Top DRC (106 of 527 windows, drawn by the sign-off command): six M4.S.2
+  markers, 8 nm gaps at the west edge between the ends of three pins (0.24
+  um long on M4) and the wires that meet them; the other 47,547 markers lie
+  in rules that stock blocks break too. The west pins need a length on the
+  wires' grid.
 - Top IR drop: 1.877% on VDD and 2.155% on VSS against the top's share of
   1.8%, with the supplies on six M9 pin shapes a rail; the sum with the lane
   misses 3% on VSS by 0.04 points at 1.25 times full load. The top's supply
