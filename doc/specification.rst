@@ -1168,8 +1168,15 @@ Power and IR drop
 M1 and M2 carry the rails. Each lane has M5 and M6 straps with its power pins on
 M6. The top adds M5 and M6 straps in its own regions, M7 straps over everything,
 and M8 and M9 straps that take power from the bumps. VDD and VSS bumps each sit
-on a 50 um grid, the two grids offset by 25 um, which puts about 6 x 3 of each
-over the block. Sign-off takes each bump as a source point on M9.
+on a 50 um grid, the two grids offset by 25 um in both directions and centred
+on the die, which puts 6 x 3 VDD and 6 x 4 VSS bumps over the block. We take a
+bump pad as 16 um across. Sign-off feeds each net at points on its M9 straps
+under its pads, three along each strap.
+
+The M8 and M9 straps are 1.8 um wide, seven to a bump pitch for each net
+(7.143 um), because the kit's deck allows no wider metal on these layers. With
+one strap a bump pitch, the top dropped 2.2% at the east edge, 49 um from the
+nearest strap (run T8).
 
 Static drop is linear in current. The limit of 3% at 1.25 times full-load power
 is 3 / 1.25 = 2.4% at full load, the workload that sign-off runs. The levels'

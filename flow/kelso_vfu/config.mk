@@ -45,6 +45,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export MACRO_WRITE_CLOCK_LEAD = 80
 export CTS_ROUTING_LAYERS = M5-M7
 export HOLD_MARGIN = 10
+# Repeaters at least every 100 um, so that no top net reaches a far lane
+# on one long wire.
+export MAX_WIRE_LENGTH = 100
 
 # ROUTING
 # Signals route on M1 to M7 and cross the lanes on M7 only. M8 and M9

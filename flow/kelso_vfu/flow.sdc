@@ -12,3 +12,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # these paths.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+
+# Paths into the lanes read up to 66 ps better on the lanes' timing views
+# than in the flat design, where the top's registers and the lanes' share
+# only the trunk root and OCV acts on 400 ps of each branch. Implementation
+# gives them that much more setup uncertainty. Sign-off's constraints keep
+# the specification's 35 ps.
+set_clock_uncertainty -setup 100 [get_pins u_lane*/core_clk]

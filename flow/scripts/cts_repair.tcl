@@ -5,7 +5,11 @@ estimate_parasitics -placement
 report_stage 4_2_cts_before_repair
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin 10 -cap_margin 10
+set wire_limit {}
+if { [info exists ::env(MAX_WIRE_LENGTH)] } {
+  set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
 
 # SETUP AND HOLD REPAIR
 # Setup at the slow corner, hold at the fast one. The hold margin covers the

@@ -150,16 +150,19 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # DIVIDER TAP
-# The divider register hangs on a buffer of its own, half way between the
-# delay chain and the register, so that its wire loads no tap. The buffer is
-# joined to the chain where axi_clk's mean arrival comes nearest the core
-# registers' mean.
+# The divider register hangs on two buffers of its own, a third and two
+# thirds of the way from the delay chain to the register, so that its wire
+# loads no tap. With one buffer half way, the 145 um to the register gave
+# 119 ps of clock slew at TT. The first buffer is joined to the chain where
+# axi_clk's mean arrival comes nearest the core registers' mean.
 set divider_x [expr {double([[$divider getBBox] xMin]) / $dbu}]
 set divider_y [expr {double([[$divider getBBox] yMin]) / $dbu}]
 set taps [concat [list $trunk_net] [lmap buffer $chain {[$buffer findITerm Y] getNet}]]
 set tap_buffer [new_buffer BUFx8_ASAP7_75t_L clock_divider_tap [lindex $taps 0] \
-  [expr {($chain_x + $divider_x) / 2}] [expr {($chain_y + $divider_y) / 2}]]
-move_loads [list $divider_clock] $tap_buffer
+  [expr {(2 * $chain_x + $divider_x) / 3}] [expr {(2 * $chain_y + $divider_y) / 3}]]
+set tap_repeater [new_buffer BUFx8_ASAP7_75t_L clock_divider_repeater [[$tap_buffer findITerm Y] getNet] \
+  [expr {($chain_x + 2 * $divider_x) / 3}] [expr {($chain_y + 2 * $divider_y) / 3}]]
+move_loads [list $divider_clock] $tap_repeater
 estimate_parasitics -placement
 set core_mean [mean_arrival [top_registers core_clk]]
 set axi_offset [expr {[mean_arrival [top_registers axi_clk]] - [pin_arrival $tap_buffer A]}]

@@ -76,10 +76,12 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 
-# Hold at FF: buffers on a failing path go to RVT, one at a time, and a swap
-# that takes setup lower, and below its margin, is undone.
+# Hold at both corners, since sign-off found hold misses at SS too, where
+# the clock's variation is widest: buffers on a failing path go to RVT, one
+# at a time, and a swap that takes setup lower, and below its margin, is
+# undone.
 for {set round 0} {$round < 10} {incr round} {
-  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
+  set paths [find_timing_paths -path_delay min -group_path_count 500 \
     -endpoint_path_count 1 -slack_max [sta::time_ui_sta $hold_margin]]
   set count 0
   foreach path $paths {

@@ -117,10 +117,12 @@ proc port_names { patterns } {
 proc place_pin_span { names edge from to } {
   set pitch 0.096
   set offset 0.012
-  # A pin reaches into the die along its layer's direction.
+  # A pin reaches into the die along its layer's direction. A west pin ends
+  # 48 nm short of the M3 to M5 via stacks of the first M5 strap, whose M4
+  # pads start 0.248 um in. At 0.240 um the two broke M4 spacing.
   if { $edge eq "west" } {
     set layer M4
-    set size {0.240 0.024}
+    set size {0.200 0.024}
   } else {
     set layer M5
     set size {0.024 0.240}

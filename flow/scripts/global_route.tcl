@@ -22,7 +22,11 @@ report_stage 5_1_global_route_before_repair
 # Extraction after detailed routing read up to 15% more slew than these
 # wires, so slew and capacitance keep a wider margin here. The repaired
 # cells are legalized and their nets routed again.
-repair_design -slew_margin 25 -cap_margin 20
+set wire_limit {}
+if { [info exists ::env(MAX_WIRE_LENGTH)] } {
+  set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+repair_design -slew_margin 25 -cap_margin 20 {*}$wire_limit
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold
 global_route -start_incremental

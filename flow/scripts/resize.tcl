@@ -8,7 +8,13 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin 10 -cap_margin 10
+# At the top, nets to the far lanes ran 250 um unbuffered, which took 190 ps
+# in the flat design. A level can set a longest wire between repeaters.
+set wire_limit {}
+if { [info exists ::env(MAX_WIRE_LENGTH)] } {
+  set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
 
 # SETUP REPAIR
 # Hold waits for the clock tree.
