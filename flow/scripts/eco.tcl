@@ -15,7 +15,8 @@ report_stage 5_4_eco_before
 # new buffers was tried first: its detailed routing stopped twice on a scan
 # enable pin that had lost its access point (DRT-1231) on a net the repair
 # had not touched.
-set setup_margin 2
+# Sign-off read the lane 3.5 ps worse than this stage, so setup keeps 5 ps.
+set setup_margin 5
 set hold_margin $::env(HOLD_MARGIN)
 set swaps {}
 
@@ -26,15 +27,19 @@ proc flavour {master} {
   return {}
 }
 
-proc path_cells {path} {
+# A swap invalidates the paths found before it, so the cells of every path
+# are named before the first swap of a round.
+proc path_cells {paths} {
   set cells [dict create]
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if { $cell ne "" } {
-      dict set cells [get_full_name $cell] $cell
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if { $cell ne "" } {
+        dict set cells [get_full_name $cell] 1
+      }
     }
   }
-  return [dict values $cells]
+  return [dict keys $cells]
 }
 
 proc swap_cell {cell vt} {
@@ -58,15 +63,14 @@ proc worst {kind} {
 # Setup at SS: every cell on a failing path goes to SLVT.
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max [sta::time_ui_sta $setup_margin]]
+    -endpoint_path_count 1 -slack_max $setup_margin]
   set count 0
-  foreach path $paths {
-    foreach cell [path_cells $path] {
-      set old [swap_cell $cell SL]
-      if { $old ne "" } {
-        lappend swaps [list $cell $old setup]
-        incr count
-      }
+  foreach name [path_cells $paths] {
+    set cell [get_cells $name]
+    set old [swap_cell $cell SL]
+    if { $old ne "" } {
+      lappend swaps [list $name $old setup]
+      incr count
     }
   }
   puts [format "ECO setup round %d: %d paths, %d cells to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" \
@@ -82,25 +86,24 @@ for {set round 0} {$round < 10} {incr round} {
 # undone.
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max [sta::time_ui_sta $hold_margin]]
+    -endpoint_path_count 1 -slack_max $hold_margin]
   set count 0
-  foreach path $paths {
-    foreach cell [path_cells $path] {
-      if { ![string match BUF* [get_property $cell ref_name]] } {
-        continue
-      }
-      set before [worst max]
-      set old [swap_cell $cell R]
-      if { $old eq "" } {
-        continue
-      }
-      if { [worst max] < min($before, $setup_margin) } {
-        replace_cell $cell $old
-        continue
-      }
-      lappend swaps [list $cell $old hold]
-      incr count
+  foreach name [path_cells $paths] {
+    set cell [get_cells $name]
+    if { ![string match BUF* [get_property $cell ref_name]] } {
+      continue
     }
+    set before [worst max]
+    set old [swap_cell $cell R]
+    if { $old eq "" } {
+      continue
+    }
+    if { [worst max] < min($before, $setup_margin) } {
+      replace_cell $cell $old
+      continue
+    }
+    lappend swaps [list $name $old hold]
+    incr count
   }
   puts [format "ECO hold round %d: %d paths, %d buffers to RVT, setup WNS %.1f ps, hold WNS %.1f ps" \
     $round [llength $paths] $count [worst max] [worst min]]
@@ -111,8 +114,8 @@ for {set round 0} {$round < 10} {incr round} {
 
 set report [open $::stage_dir/reports/5_4_eco_swaps.rpt w]
 foreach swap $swaps {
-  lassign $swap cell old reason
-  puts $report "$reason [get_full_name $cell] $old [get_property $cell ref_name]"
+  lassign $swap name old reason
+  puts $report "$reason $name $old [get_property [get_cells $name] ref_name]"
 }
 close $report
 puts "ECO: [llength $swaps] cells swapped in place"
