@@ -45,6 +45,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export MACRO_WRITE_CLOCK_LEAD = 80
 export CTS_ROUTING_LAYERS = M5-M7
 export HOLD_MARGIN = 10
+# Setup margin of the repair on extracted wires (ps). Sign-off read the
+# worst input path 14.2 ps worse than this stage (run T8).
+export ECO_SETUP_MARGIN = 20
 # Repeaters at least every 100 um, so that no top net reaches a far lane
 # on one long wire.
 export MAX_WIRE_LENGTH = 100

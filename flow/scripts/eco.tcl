@@ -15,8 +15,7 @@ report_stage 5_4_eco_before
 # new buffers was tried first: its detailed routing stopped twice on a scan
 # enable pin that had lost its access point (DRT-1231) on a net the repair
 # had not touched.
-# Sign-off read the lane 3.5 ps worse than this stage, so setup keeps 5 ps.
-set setup_margin 5
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(HOLD_MARGIN)
 set swaps {}
 

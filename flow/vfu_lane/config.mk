@@ -44,6 +44,9 @@ export CTS_ROUTING_LAYERS = M5-M6
 # corner and setup at the slow one, so the hold margin covers only the few
 # picoseconds that the flat design loses against the block alone.
 export HOLD_MARGIN = 6
+# Setup margin of the repair on extracted wires (ps). Sign-off read the
+# worst input path 8.6 ps worse than this stage (run L10).
+export ECO_SETUP_MARGIN = 12
 
 # ROUTING
 # The lane routes on M1 to M6. M7 and up belong to the top.
