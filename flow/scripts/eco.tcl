@@ -111,6 +111,43 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 
+# A hold miss left where the path has no buffer to swap: the capturing
+# register is tried in the other flavours, and the one that gives its
+# endpoint the most hold slack is kept, unless setup falls below its margin
+# or the worst hold slack gets worse.
+set paths [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
+set endpoints [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
+foreach endpoint $endpoints {
+  set cell [get_cells -of_objects [get_pins $endpoint]]
+  set name [get_full_name $cell]
+  set parts [flavour [get_property $cell ref_name]]
+  if { $parts eq "" } {
+    continue
+  }
+  lassign $parts base original
+  set best $original
+  set best_slack [get_property [get_pins $endpoint] slack_min]
+  set setup_before [worst max]
+  set hold_before [worst min]
+  foreach vt {R L SL} {
+    if { $vt eq $original || [get_lib_cells -quiet */$base$vt] eq "" } {
+      continue
+    }
+    replace_cell $cell $base$vt
+    set slack [get_property [get_pins $endpoint] slack_min]
+    if { $slack > $best_slack && [worst max] >= min($setup_before, $setup_margin)
+         && [worst min] >= min($hold_before, $slack) } {
+      set best $vt
+      set best_slack $slack
+    }
+  }
+  replace_cell $cell $base$best
+  if { $best ne $original } {
+    lappend swaps [list $name $base$original hold]
+  }
+  puts [format "ECO hold at %s: register %s kept as %s, slack %.1f ps" $endpoint $name $best $best_slack]
+}
+
 set report [open $::stage_dir/reports/5_4_eco_swaps.rpt w]
 foreach swap $swaps {
   lassign $swap name old reason
