@@ -162,12 +162,69 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0 from the router, 6 M4.S.2 at sign-off
      - 35,535
+   * - L10
+     - ``vfu_lane``, one pipe
+     - 196da9f, flow ff4d022
+     - L9 with the repair stage's margins in picoseconds (setup 5 ps); GDS,
+       views and a full sign-off run (open: slack)
+     - -2.4
+     - -6.3
+     - -1.3 (FF)
+     - 0
+     - 0
+     - 4,504
+   * - L11
+     - ``vfu_lane``, one pipe
+     - 196da9f, flow 00dea69
+     - L9 with a setup margin of 12 ps in the repair stage; GDS, views and a
+       full sign-off run (open: slack)
+     - +3.7
+     - 0
+     - -1.3 (FF)
+     - 0
+     - 0
+     - 4,504
+   * - L12
+     - ``vfu_lane``, one pipe
+     - 196da9f, flow 32a3050
+     - L11 with the register flavour tried on the last hold path; GDS,
+       views and a full sign-off run, SIGNOFF PASS
+     - +3.7
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 4,504
+   * - T9
+     - ``kelso_vfu``
+     - ab837b6, flow 3435893 to routing, 00dea69 from repair
+     - floorplan to GDS with the fixes of ``third_pass.rst``, on the lane's
+       views of L9 and, from repair, of L11; views and a full sign-off run
+       on the lane of L12 (see ``third_pass.rst``); flat timing +3.3 ps
+       setup, -0.9 ps hold
+     - -9.4
+     - -13.8
+     - -0.9 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off (106 of 527 windows)
+     - 35,791
+   * - T10
+     - ``kelso_vfu``
+     - ab837b6, T9 with wide clock leaves cut (not kept)
+     - tree and global route on the placed T9, stopped (hold repair
+       RSZ-0064 at -37.5 ps, setup unrepaired RSZ-0062)
+     - -237.0 (global route, before repair)
+     - -54,295
+     - -37.5 (FF, after the tree)
+     - 0
+     - not routed
+     - not finished
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
 sign-off run of L7), ``first_pass.rst`` (runs L8 and T8 and the trials of
 the top's tree), ``second_pass.rst`` (run L9, and T8 from routing to
-sign-off). The pictures in ``pictures/`` show the placed top of run T8, the
-routed top of T8 after repair and the routed lane of L9, drawn by
-``scripts/layout_picture.tcl`` at 0.2 um a pixel; the placed lane is that of
-L8.
+sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10). The
+pictures in ``pictures/`` show the placed and the routed top of run T9 and
+the routed lane of L12, drawn by ``scripts/layout_picture.tcl`` at 0.2 um a
+pixel; the placed lane is that of L8.

@@ -16,19 +16,19 @@ kelso_vfu,bench_scalar_start_ns,388.786
 kelso_vfu,bench_workload_dispatch_interval,16
 kelso_vfu,bench_workload_end_ns,1338.99
 kelso_vfu,bench_workload_start_ns,369.97
-kelso_vfu,cell_area_um2,3461.18
+kelso_vfu,cell_area_um2,3716.54
 kelso_vfu,core_area_um2,51539.7
 kelso_vfu,die_area_um2,52206.9
 kelso_vfu,excepted_endpoints,0
 kelso_vfu,exceptions,6
-kelso_vfu,hold_slack_ns,-0.004546
+kelso_vfu,hold_slack_ns,-0.000866
 kelso_vfu,madd_rate_vs_plan,1
 kelso_vfu,period_ns,1.176
-kelso_vfu,power_mw,68.2585
-kelso_vfu,setup_slack_ns,-0.013471
+kelso_vfu,power_mw,69.0025
+kelso_vfu,setup_slack_ns,-0.009412
 kelso_vfu,synth_cells,19896
 kelso_vfu,timed_endpoints,22871
-kelso_vfu,wire_length_um,294788
+kelso_vfu,wire_length_um,301507
 vfu_lane,bench_axi_output_changes_checked,463
 vfu_lane,bench_chained_dispatch_interval_fmt0,16
 vfu_lane,bench_chained_dispatch_interval_fmt1,16
@@ -51,10 +51,10 @@ vfu_lane,core_area_um2,7678.41
 vfu_lane,die_area_um2,7762.98
 vfu_lane,excepted_endpoints,0
 vfu_lane,exceptions,6
-vfu_lane,hold_slack_ns,-0.001249
+vfu_lane,hold_slack_ns,0.001184
 vfu_lane,period_ns,1.176
-vfu_lane,power_mw,14.6539
-vfu_lane,setup_slack_ns,-0.002427
+vfu_lane,power_mw,14.6768
+vfu_lane,setup_slack_ns,0.003744
 vfu_lane,synth_cells,25799
 vfu_lane,timed_endpoints,18531
 vfu_lane,wire_length_um,179601

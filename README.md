@@ -8,47 +8,50 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T8](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T9](runs/pictures/kelso_vfu_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS with their
-hand-off views, and each has had a full sign-off run. The lane (L9) misses
-only setup by 2.4 ps and hold by 1.2 ps. The top (T8) misses setup by
-13.5 ps and hold by 4.5 ps on its lane views, clock slew at the divider
-register, input slew on the nets of one shared tie cell, its share of the
-IR drop and six DRC markers at west-edge pins. Flat timing across both
-levels misses setup by 79.5 ps on paths from the top into lane 3.
+hand-off views, and each has had a full sign-off run. The lane (L12) gives
+SIGNOFF PASS. The top (T9) misses setup by 9.4 ps on an issue-link input
+into a clock gate's enable, hold by 0.9 ps on one path from the core clock
+into the AXI4-Lite clock, and clock slew and port skew on one store-path
+clock leaf that the tree builder spread over 256 um. Its tie-cell slew,
+divider clock slew, IR share and DRC misses of T8 are closed.
+Flat timing across both levels meets setup (+3.3 ps) and misses hold by
+0.9 ps on the same path as the top.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.rst` that made them. Lane run L9 is the
-lane's RTL of 196da9f on the flow of 3debbee; top run T8 is the top's RTL of
-ab837b6, placed and routed on the flow of e85b00a, with its repair stage and
-fill on the flow of 3debbee. Sign-off figures are the sign-off command's;
-the others come from the project's scripts on both final databases.
+Figures name the run in `runs/runs.rst` that made them. Lane run L12 is the
+lane's RTL of 196da9f, routed in L9 and repaired on its extracted wires on
+the flow of 32a3050. Top run T9 is the top's RTL of ab837b6 on the flow of
+3435893 from floorplan to routing and of 00dea69 for its repair on
+extracted wires. Sign-off figures are the sign-off command's; the others
+come from the project's scripts on both final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | **missed**. Lane: setup -2.4 ps at SS (5 endpoints, `op_word_i` into the pending table), hold -1.2 ps at FF (one scan input). Top on the lane's views: setup -13.5 ps at SS (31 endpoints, `st_ready_i` into the store data registers), hold -4.5 ps at SS and -0.5 ps at TT (3 scan inputs). Flat across both levels: setup -79.5 ps at SS (302 endpoints, top registers into lane 3), hold +2.1 ps at FF | L9, T8 |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | met, flat over all registers at SS: core 514.1 ps, skew 72.9 ps; AXI 463.3 ps, skew 17.3 ps; lane and top register means 20.0 ps apart (`make clock-insertion-check`) | L9, T8 |
-| Idle standard-cell power at most 15% of full load | met: 11.1% (4.32 of 38.84 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L9, T8 |
-| Lane-0 scalar workload power at most 40% of full load | met: 22.2% (8.64 of 38.84 mW), same runs | L9, T8 |
-| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L9, T8 |
+| Timing closed in every mode, SS with OCV, hold at FF | **missed** at the top. Lane: setup +3.7 ps at SS, hold +1.2 ps at FF, every mode (SIGNOFF PASS). Top on the lane's views: setup -9.4 ps at SS (6 endpoints, `iss_op_i[0]` into a clock gate's enable), hold -0.9 ps at FF (`core_read_data[24]` into `s_axi_rdata[24]`). Flat across both levels: setup +3.3 ps at SS, hold -0.9 ps at FF on the same path (`make flat-timing-check`) | L12, T9 |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | insertion met, core skew **missed**: flat over all registers at SS, core 581.8 ps with a skew of 128.1 ps (the store path's spare registers at 581.8 ps); AXI 504.4 ps, skew 15.4 ps; lane and top register means 23.6 ps apart (`make clock-insertion-check`) | L12, T9 |
+| Idle standard-cell power at most 15% of full load | met: 11.7% (4.63 of 39.65 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L12, T9 |
+| Lane-0 scalar workload power at most 40% of full load | met: 22.6% (8.96 of 39.65 mW), same runs | L12, T9 |
+| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L12, T9 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | **missed** on VSS: lane 0.280% + top 2.155% = 2.435% at full load, 3.04% at 1.25 times (VDD 2.171%, 2.71%); the top alone is over its 1.8% share on both rails (1.877% VDD) (`make ir-sum-check`) | L9, T8 |
-| SLVT at most 28% of cells | 18.0% (24,198 of 134,731 cells), both final databases, the lane counted four times | L9, T8 |
+| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.66% (VDD) and 0.68% (VSS) fed at the bumps, lane 0.294%; sum 0.96% at full load, 1.20% at 1.25 times on VSS (VDD 1.19%) (`make ir-sum-check`) | L12, T9 |
+| SLVT at most 28% of cells | 19.6% (26,765 of 136,517 cells), both final databases, the lane counted four times | L12, T9 |
 | Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
 | A result reaches a dependent operand in at most 8 cycles | **missed**: 9 cycles for the low element with one pipe, 10 for a routed B operand | specification, known misses |
 | Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
-| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,954 (over the estimate) (sign-off) | L9, T8 |
-| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L9, T8 |
-| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L9, T8 |
+| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,954 (over the estimate) (sign-off) | L12, T9 |
+| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L12, T9 |
+| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L12, T9 |
 
 ## Status
 
-RTL freeze is declared with this pass. The top outline is fixed at 308.88 x
-169.02 um (die area 52,207 um2, 1.83:1) with the four lanes in a row and
-channels of 10 um. A later RTL change needs a reason from a report, a review
-or a failing test.
+RTL freeze is declared. The top outline is fixed at 308.88 x 169.02 um (die
+area 52,207 um2, 1.83:1) with the four lanes in a row and channels of 10
+um. A later RTL change needs a reason from a report, a review or a failing
+test. No RTL has changed since the freeze.
 
 Closed:
 - Specification, interface, integration notes and the review table (`doc/`).
@@ -67,16 +70,22 @@ Closed:
   for SS, TT and FF each from a session of its own, netlist, SPEF, SDC), with
   a repair stage on the extracted wires that swaps threshold-voltage flavours
   in place.
-- Lane sign-off run L9: 26 checks pass (lock, design, bench, coverage,
+- The lane: SIGNOFF PASS in run L12, 27 checks (lock, design, bench,
+  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, routing, power, ir, drc, lvs, corners,
+  parasitics, slack, clocks, electrical, sdc, constrained, exceptions), with
+  its figures recorded in `runs/signoff.csv`.
+- Top sign-off run T9 (on the lane's views of L12): 23 checks pass (lock, design, bench, coverage,
   mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-  macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks,
-  electrical, sdc, constrained, exceptions); its figures are recorded in
-  `runs/signoff.csv`.
-- Top sign-off run T8 (on the lane's views of L9): 23 checks pass (lock,
-  design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, routing, power, lvs, corners,
-  parasitics, sdc, constrained, exceptions, goals); its figures are recorded
-  in `runs/signoff.csv`. DRC ran apart from the rest and fails (below).
+  macros, grid, routing, power, lvs, corners, parasitics, sdc, constrained,
+  exceptions, goals). Its ir, drc and levels checks failed only on their
+  pending rows, which nothing failed under and which are now removed; its
+  figures are recorded in `runs/signoff.csv`. Against T8, the tie cells, the
+  divider's clock slew, the IR share and the DRC markers at the west pins are closed (no
+  marker in the 106 of 527 windows that the command drew).
+- Top IR drop with the bumps as the specification places them (VDD and VSS
+  on 50 um grids offset by 25 um, nine feed points under each 16 um pad):
+  0.66% and 0.68% against the top's share of 1.8%.
 - Scan shift through all 74 chains and the four-state reset check pass on
   both final netlists (`make scan-shift-check`, `make reset-x-check` with
   `DFT_LANE_ODB` and `DFT_TOP_ODB` set to the final databases).
@@ -86,34 +95,21 @@ Closed:
   the sign-off command.
 
 Open (each in `signoff/pending` with its figure):
-- Flat timing: setup -79.5 ps at SS on 302 endpoints, from top registers
-  (`load_vd`, `lane_en`) into lane 3's pending table. The top's run on the
-  lane's Liberty views reads the same paths about 66 ps better. In the flat
-  path the wire into lane 3's input buffer takes 190 ps, and the launching
-  top register and the capturing lane register share only the trunk root,
-  so 5% OCV acts on about 400 ps of clock path on each side. The top's tree
-  or the broadcast of operations to the lanes needs another pass.
-- Lane slack (L9): 2.4 ps setup, 1.2 ps hold on one scan input whose path
-  holds no faster buffer to swap; the next repair needs a buffer and
-  routing.
-- Top slack (T8): setup on `st_ready_i` into the store data registers and
-  hold at SS and TT on three scan inputs; the flow repairs hold at FF only.
-- Top electrical: one tie-high cell drives 270 pins across the die (slew
-  7.95 ns at 16 flop inputs), and the scan enable reaches the load buffer's
-  clock gates at 0.92 ns. The top's floorplan stage needs one tie cell per
-  load.
-- Top clocks: slew 118.6 ps at TT on 56 clock pins around the divider
-  register, which is tapped from the trunk early by design (limit 60 ps).
-- Top DRC (106 of 527 windows, drawn by the sign-off command): six M4.S.2
-  markers, 8 nm gaps at the west edge between the ends of three pins (0.24
-  um long on M4) and the wires that meet them; the other 47,547 markers lie
-  in rules that stock blocks break too. The west pins need a length on the
-  wires' grid.
-- Top IR drop: 1.877% on VDD and 2.155% on VSS against the top's share of
-  1.8%, with the supplies on six M9 pin shapes a rail; the sum with the lane
-  misses 3% on VSS by 0.04 points at 1.25 times full load. The top's supply
-  points need to follow the bumps' 50 um pitch.
-- The top's `levels` check fails while the lane's own run fails.
+- Top slack (T9): setup -9.4 ps at SS on 6 endpoints from `iss_op_i[0]`
+  into the enable of `inferred_clock_gate_86`. The repair stage left five
+  RVT gates on that path, so it did not read the path within its margin of
+  20 ps; hold -0.9 ps at
+  FF from `core_read_data[24]` into `s_axi_rdata[24]`, a path between the
+  two clocks that implementation leaves to sign-off (see below). Flat
+  timing shows the same hold miss.
+- Top clocks and electrical (T9): the tree builder put 20 of the store
+  path's spare registers on one leaf (`clkbuf_leaf_13__18458_`) across 256
+  um of the north strip. Their clock slew is 324 ps at TT (limit 60) and
+  340 ps at SS (limit 320), and the leaf's late arrival (581.8 ps) gives
+  the core clock 128.1 ps of flat skew and 63.8 ps of port-register skew at
+  `st_tag_o[6]` (limit 58.8). Cutting wide leaves after the tree (trial
+  T10) upset hold repair and was not kept; the top's tree needs another
+  pass.
 - The known misses in `doc/specification.rst`: chained operand latency with
   one pipe and on the routed-B path, the routed-B rate (3.88 per cycle in the
   bench), the top's size against its estimate.
@@ -136,7 +132,12 @@ Weaknesses found and resolved or explained:
   pessimism, no design change.
 - The flow's two-corner session reads hold between `core_clk` and `axi_clk`
   about 190 ps too pessimistic, so implementation leaves those paths to
-  sign-off, where they pass.
+  sign-off. In T9 one of them misses by 0.9 ps.
+- The repair stage on extracted wires passed its margins in the wrong unit
+  until ff4d022, so its margins were close to zero in L9 and T8.
+- A repair with new buffers and routing of the changed nets on the routed
+  lane did not converge (1,679 violations after a 35-minute first
+  iteration of detailed routing); the flow keeps to swaps in place.
 
 ## Building
 
@@ -177,7 +178,6 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L9 and top run T8 as routed and
-repaired on the flow of 3debbee, recorded in `runs/second_pass.rst`; the
-bench, coverage and mutant figures from the sign-off command's runs on the
-testbench of e058f8e.
+The figures above come from lane run L12 and top run T9, recorded in
+`runs/third_pass.rst`; the bench, coverage and mutant figures from the
+sign-off command's runs on the testbench of e058f8e.
