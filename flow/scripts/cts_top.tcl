@@ -46,6 +46,142 @@ clock_tree_synthesis \
   -repair_clock_nets
 rejoin_clocks $buffer_clocks
 
+# LEAF CLUSTERS
+# The tree builder scales its cluster diameter by the shorter side of a
+# net's sink region. On the store path's gated registers, a strip 285 um
+# long and 29 um high along the north edge, it therefore built leaves up to
+# 256 um wide, whose clock slew reached 324 ps (run T9), and its own repair
+# put repeaters on some of them. The repeaters of such a net's leaves are
+# taken out, its registers are dealt out again to the same leaf buffers by
+# recursive bisection, and each buffer moves to the centre of its
+# registers. The count of leaves stays as built, so the branches above keep
+# their loads.
+proc bisect_sinks { sinks count } {
+  if { $count <= 1 } {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sinks]) * $first / $count))}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [bisect_sinks [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc sink_span { sinks } {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc sink_centre { sinks } {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# The registers that a leaf net clocks, through the repeaters on it, and
+# those repeaters.
+proc leaf_sinks { net } {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set sinks {}
+  set repeaters {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if { [string match clkload* [$inst getName]] } {
+      continue
+    }
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      lassign [leaf_sinks [[$inst findITerm Y] getNet]] more_sinks more_repeaters
+      lappend sinks {*}$more_sinks
+      lappend repeaters $inst {*}$more_repeaters
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  return [list $sinks $repeaters]
+}
+
+proc recluster_leaves { limit } {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if { [regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root] } {
+      dict lappend leaves $root $net
+    }
+  }
+  set removed 0
+  dict for {root nets} $leaves {
+    set buffers {}
+    set sinks {}
+    set repeaters {}
+    set before 0.0
+    foreach net $nets {
+      lassign [leaf_sinks $net] own own_repeaters
+      if { [llength $own] == 0 } {
+        continue
+      }
+      lappend buffers [[$net getFirstOutput] getInst]
+      lappend sinks {*}$own
+      lappend repeaters {*}$own_repeaters
+      set before [expr {max($before, [sink_span $own])}]
+    }
+    if { $before <= $limit || [llength $buffers] < 2 } {
+      continue
+    }
+    set groups [bisect_sinks $sinks [llength $buffers]]
+    set after [tcl::mathfunc::max {*}[lmap group $groups {sink_span $group}]]
+    if { $after > 0.75 * $before } {
+      continue
+    }
+    foreach inst [lreverse $repeaters] {
+      bypass_buffer $inst
+      incr removed
+    }
+
+    # Nearest pairs of group centre and buffer first, so that the branches
+    # above keep their lengths.
+    set pairs {}
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [sink_centre [lindex $groups $g]] gx gy
+      for {set b 0} {$b < [llength $buffers]} {incr b} {
+        lassign [[lindex $buffers $b] getLocation] bx by
+        lappend pairs [list [expr {abs($gx - $bx / $dbu) + abs($gy - $by / $dbu)}] $g $b]
+      }
+    }
+    set taken_group {}
+    set taken_buffer {}
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance g b
+      if { [dict exists $taken_group $g] || [dict exists $taken_buffer $b] } {
+        continue
+      }
+      dict set taken_group $g 1
+      dict set taken_buffer $b 1
+      set buffer [lindex $buffers $b]
+      set group [lindex $groups $g]
+      move_loads [lmap sink $group {lindex $sink 0}] $buffer
+      lassign [sink_centre $group] x y
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+    puts [format "CTS: %s, %d registers on %d leaves, widest leaf %.1f um, now %.1f um" \
+      $root [llength $sinks] [llength $buffers] $before $after]
+  }
+  puts "CTS: $removed repeaters taken off the leaves"
+}
+
+recluster_leaves [expr {1.5 * $::env(CTS_CLUSTER_DIAMETER)}]
+
 # TREE TRIM
 set_propagated_clock [all_clocks]
 remove_single_load_buffers
