@@ -1,12 +1,13 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
-load_stage $::stage_dir/5_3_antennas.odb
 
 # EXTRACTED TIMING
 # The last setup and hold misses are judged on the routed wires, extracted
 # in a session of their own, since extraction drops the router's patches.
-read_spef -corner slow $::stage_dir/5_3_antennas.spef
-read_spef -corner fast $::stage_dir/5_3_antennas.spef
+# With the SDC read ahead of them, the input budgets of run T9 counted from
+# u_store_path.spare_q[154], where sign-off took core_read_data[17], 17 ps
+# earlier, and the stage read iss_op_i[0] 17 ps better than sign-off.
+load_stage $::stage_dir/5_3_antennas.odb $::stage_dir/5_3_antennas.spef
 report_stage 5_4_eco_before
 
 # THRESHOLD-VOLTAGE SWAPS
@@ -59,12 +60,42 @@ proc worst {kind} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
 }
 
-# Setup at SS: every cell on a failing path goes to SLVT.
+# Worst hold slack through the cell's outputs.
+proc cell_hold {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if { $slack ne "" && $slack ne "INF" } {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Setup at SS: every cell on a failing path goes to SLVT, except one with a
+# hold path through it that is already within twice the hold margin. In run
+# L13 a register made SLVT for setup took the scan shift path to its chain
+# neighbour to -0.7 ps of hold, and no buffer was left to slow it. Swapping
+# such cells and undoing the swap left the session's timing wrong (setup
+# read -1,097.7 ps there and +16.4 ps in a new session), so they are passed
+# over before the swap.
+set passed {}
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $setup_margin]
+  set cells [path_cells $paths]
+  set held {}
+  foreach name $cells {
+    if { [cell_hold [get_cells $name]] < 2 * $hold_margin } {
+      dict set held $name 1
+    }
+  }
   set count 0
-  foreach name [path_cells $paths] {
+  foreach name $cells {
+    if { [dict exists $held $name] } {
+      dict set passed $name 1
+      continue
+    }
     set cell [get_cells $name]
     set old [swap_cell $cell SL]
     if { $old ne "" } {
@@ -78,6 +109,7 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
+puts "ECO setup: [dict size $passed] cells passed over for hold"
 
 # Hold at both corners, since sign-off found hold misses at SS too, where
 # the clock's variation is widest: buffers on a failing path go to RVT, one
@@ -112,40 +144,54 @@ for {set round 0} {$round < 10} {incr round} {
 }
 
 # A hold miss left where the path has no buffer to swap: the capturing
-# register is tried in the other flavours, and the one that gives its
-# endpoint the most hold slack is kept, unless setup falls below its margin
-# or the worst hold slack gets worse.
+# register, and then the launching one, is tried in the other flavours, and
+# the one that gives the endpoint the most hold slack is kept, unless setup
+# falls below its margin or the worst hold slack gets worse.
 set paths [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
-set endpoints [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
-foreach endpoint $endpoints {
-  set cell [get_cells -of_objects [get_pins $endpoint]]
-  set name [get_full_name $cell]
-  set parts [flavour [get_property $cell ref_name]]
-  if { $parts eq "" } {
-    continue
+set misses {}
+foreach path $paths {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+  set cells [list [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]
+  if { $start ne "" } {
+    lappend cells [get_full_name $start]
   }
-  lassign $parts base original
-  set best $original
-  set best_slack [get_property [get_pins $endpoint] slack_min]
-  set setup_before [worst max]
-  set hold_before [worst min]
-  foreach vt {R L SL} {
-    if { $vt eq $original || [get_lib_cells -quiet */$base$vt] eq "" } {
+  dict set misses $endpoint $cells
+}
+dict for {endpoint cells} $misses {
+  foreach name $cells {
+    set slack [get_property [get_pins $endpoint] slack_min]
+    if { $slack >= 0 } {
+      break
+    }
+    set cell [get_cells $name]
+    set parts [flavour [get_property $cell ref_name]]
+    if { $parts eq "" } {
       continue
     }
-    replace_cell $cell $base$vt
-    set slack [get_property [get_pins $endpoint] slack_min]
-    if { $slack > $best_slack && [worst max] >= min($setup_before, $setup_margin)
-         && [worst min] >= min($hold_before, $slack) } {
-      set best $vt
-      set best_slack $slack
+    lassign $parts base original
+    set best $original
+    set best_slack $slack
+    set setup_before [worst max]
+    set hold_before [worst min]
+    foreach vt {R L SL} {
+      if { $vt eq $original || [get_lib_cells -quiet */$base$vt] eq "" } {
+        continue
+      }
+      replace_cell $cell $base$vt
+      set slack [get_property [get_pins $endpoint] slack_min]
+      if { $slack > $best_slack && [worst max] >= min($setup_before, $setup_margin)
+           && [worst min] >= min($hold_before, $slack) } {
+        set best $vt
+        set best_slack $slack
+      }
     }
+    replace_cell $cell $base$best
+    if { $best ne $original } {
+      lappend swaps [list $name $base$original hold]
+    }
+    puts [format "ECO hold at %s: register %s kept as %s, slack %.1f ps" $endpoint $name $best $best_slack]
   }
-  replace_cell $cell $base$best
-  if { $best ne $original } {
-    lappend swaps [list $name $base$original hold]
-  }
-  puts [format "ECO hold at %s: register %s kept as %s, slack %.1f ps" $endpoint $name $best $best_slack]
 }
 
 set report [open $::stage_dir/reports/5_4_eco_swaps.rpt w]

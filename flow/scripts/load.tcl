@@ -23,8 +23,14 @@ file mkdir $stage_dir/reports
 # Once the tree is built, a stage sets ::clock_tree_built before it loads,
 # so that the SDC propagates the clocks and counts the port budgets from the
 # registers' mean clock arrival.
-proc load_stage { odb } {
+# With extracted wires, the SDC is read after them, because its port budgets
+# take the register nearest the mean clock arrival as they find it.
+proc load_stage { odb {spef ""} } {
   read_db $odb
+  if { $spef ne "" } {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
 
