@@ -98,12 +98,17 @@ $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb
 $(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
 endef
 
-# Both levels are filled after their repair on the extracted wires.
+# Both levels are filled after their repair on the extracted wires. The top
+# has two clocks, and hold between them is repaired in a fast-corner
+# session of its own after that.
 FILL_SOURCE_vfu_lane = 5_4_eco
-FILL_SOURCE_kelso_vfu = 5_4_eco
+FILL_SOURCE_kelso_vfu = 5_5_eco_clocks
 
 $(eval $(call flow_level,vfu_lane,floorplan_lane,pdn_lane,cts))
 $(eval $(call flow_level,kelso_vfu,floorplan_top,pdn_top,cts_top))
+
+$(FLOW_BUILD)/kelso_vfu/5_5_eco_clocks.odb: $(FLOW_BUILD)/kelso_vfu/5_4_eco.odb flow/scripts/eco_clocks.tcl
+	$(call flow_stage,kelso_vfu,eco_clocks,5_5_eco_clocks)
 
 # HAND-OFF VIEWS
 # LEF and a timing view for each corner, each written in a session of its
