@@ -51,10 +51,10 @@ vfu_lane,core_area_um2,7678.41
 vfu_lane,die_area_um2,7762.98
 vfu_lane,excepted_endpoints,0
 vfu_lane,exceptions,6
-vfu_lane,hold_slack_ns,0.001184
+vfu_lane,hold_slack_ns,0.001463
 vfu_lane,period_ns,1.176
-vfu_lane,power_mw,14.6768
-vfu_lane,setup_slack_ns,0.003744
+vfu_lane,power_mw,14.7023
+vfu_lane,setup_slack_ns,0.016415
 vfu_lane,synth_cells,25799
 vfu_lane,timed_endpoints,18531
 vfu_lane,wire_length_um,179601
