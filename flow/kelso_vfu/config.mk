@@ -48,6 +48,12 @@ export HOLD_MARGIN = 10
 # Setup margin of the repair on extracted wires (ps). Sign-off read the
 # worst input path 14.2 ps worse than this stage (run T8).
 export ECO_SETUP_MARGIN = 20
+# Hold band (ps) within which that repair leaves a cell out of its SLVT
+# swaps. The store data registers' enables from st_ready_i run through gates
+# that also carry hold paths from the spare registers within 20 ps, and with
+# the default band of twice the hold margin the stage left setup at -23.1 ps
+# (run T12).
+export ECO_HOLD_GUARD = 10
 # Repeaters at least every 100 um, so that no top net reaches a far lane
 # on one long wire.
 export MAX_WIRE_LENGTH = 100

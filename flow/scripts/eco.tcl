@@ -73,12 +73,14 @@ proc cell_hold {cell} {
 }
 
 # Setup at SS: every cell on a failing path goes to SLVT, except one with a
-# hold path through it that is already within twice the hold margin. In run
+# hold path through it that is already within a guard band, by default
+# twice the hold margin. In run
 # L13 a register made SLVT for setup took the scan shift path to its chain
 # neighbour to -0.7 ps of hold, and no buffer was left to slow it. Swapping
 # such cells and undoing the swap left the session's timing wrong (setup
 # read -1,097.7 ps there and +16.4 ps in a new session), so they are passed
 # over before the swap.
+set hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] ? $::env(ECO_HOLD_GUARD) : 2 * $hold_margin}]
 set passed {}
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
@@ -86,7 +88,7 @@ for {set round 0} {$round < 10} {incr round} {
   set cells [path_cells $paths]
   set held {}
   foreach name $cells {
-    if { [cell_hold [get_cells $name]] < 2 * $hold_margin } {
+    if { [cell_hold [get_cells $name]] < $hold_guard } {
       dict set held $name 1
     }
   }
