@@ -87,8 +87,8 @@ First review
      - The divider is clocked from the trunk at 150 to 250 ps, and the
        phase arrives early enough for two registers.
      - clock insertion and skew script (``make clock-insertion-check``) on both
-       routed levels: ``axi_clk`` at most 504.4 ps, its divider register at
-       195.2 ps (runs L12 and T9)
+       routed levels: ``axi_clk`` at most 509.7 ps, its divider register at
+       201.6 ps (runs L15 and T13)
    * - R8
      - One crossbar for loads, routed B and stores needed 16 crossbar cycles in
        every 8-cycle interval, halving throughput.
@@ -203,9 +203,8 @@ Smaller points
      - low
      - The clock tree is LVT.
      - clock insertion and skew script (``make clock-insertion-check``) on both
-       routed levels: ``core_clk`` at most 581.8 ps with the lanes' trees
-       LVT; its skew of 128.1 ps misses 100 ps at the top's store path
-       (runs L12 and T9)
+       routed levels: ``core_clk`` at most 522.6 ps with the lanes' trees
+       LVT, skew 70.6 ps (runs L15 and T13)
    * - P11
      - Hold buffers at the macro inputs were missing from the cell count.
      - low

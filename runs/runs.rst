@@ -219,12 +219,82 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - not routed
      - not finished
+   * - L13
+     - ``vfu_lane``
+     - 196da9f, routed L9, repair reading the SDC after the parasitics
+     - repair on extracted wires, stopped (hold -0.7 ps at a scan input,
+       after a register went to SLVT for setup)
+     - +16.4
+     - 0
+     - -0.7 (stage)
+     - 0
+     - 0
+     - 4,504
+   * - L14
+     - ``vfu_lane``
+     - 196da9f, routed L9, SLVT swaps undone where hold fell
+     - repair on extracted wires, stopped (the session's timing read setup
+       -1,097.7 ps, +16.4 ps in a new session)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - 4,504
+   * - L15
+     - ``vfu_lane``
+     - 196da9f, routed L9, repair of 1273dbb
+     - repair on extracted wires, GDS, views and a full sign-off run,
+       SIGNOFF PASS
+     - +16.4
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 4,504
+   * - T11
+     - ``kelso_vfu``
+     - ab837b6, store-path leaves split, repeaters left on them
+     - tree and global route on the placed T9, stopped (a repeater still
+       drove eight port registers, 624.8 ps at global route)
+     - -38.6 (global route, flow)
+     - -130
+     - -0.8
+     - 0
+     - not routed
+     - 35,764 (global route)
+   * - T12
+     - ``kelso_vfu``
+     - ab837b6, flow of 000eef8 from the tree, repair of 1273dbb
+     - tree to GDS on the placed T9 with the lane of L15; sign-off stopped
+       after its timing checks, for T13
+     - -19.7
+     - -22.4
+     - passes at every corner
+     - 0
+     - 0 from the router
+     - 35,729
+   * - T13
+     - ``kelso_vfu``
+     - ab837b6, T12 with the repair of 632572c (hold band 10 ps)
+     - repair on extracted wires of T12 to GDS, views and a full sign-off
+       run on the lane of L15 (see ``fourth_pass.rst``); flat timing -2.9 ps
+       setup, +0.1 ps hold
+     - -1.6
+     - -2.6
+     - +0.1 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 35,729
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
 sign-off run of L7), ``first_pass.rst`` (runs L8 and T8 and the trials of
 the top's tree), ``second_pass.rst`` (run L9, and T8 from routing to
-sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10). The
-pictures in ``pictures/`` show the placed and the routed top of run T9 and
-the routed lane of L12, drawn by ``scripts/layout_picture.tcl`` at 0.2 um a
-pixel; the placed lane is that of L8.
+sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
+``fourth_pass.rst`` (runs L13 to L15 and T11 to T13). The pictures in
+``pictures/`` show the placed top of run T9 (T11 to T13 start from that
+placement), the routed top of T13 and the routed lane of L12, drawn by
+``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
+lane's threshold-voltage flavours, so its layout is that of L12. The placed
+lane is that of L8.

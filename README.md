@@ -8,43 +8,41 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T9](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T13](runs/pictures/kelso_vfu_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS with their
-hand-off views, and each has had a full sign-off run. The lane (L12) gives
-SIGNOFF PASS. The top (T9) misses setup by 9.4 ps on an issue-link input
-into a clock gate's enable, hold by 0.9 ps on one path from the core clock
-into the AXI4-Lite clock, and clock slew and port skew on one store-path
-clock leaf that the tree builder spread over 256 um. Its tie-cell slew,
-divider clock slew, IR share and DRC misses of T8 are closed.
-Flat timing across both levels meets setup (+3.3 ps) and misses hold by
-0.9 ps on the same path as the top.
+hand-off views, and each has had a full sign-off run. The lane (L15) gives
+SIGNOFF PASS. The top (T13) passes every check of the sign-off command but
+slack, which misses setup by 1.6 ps at SS on three store data registers fed
+from `st_ready_i`. Its clock slew, port skew, electrical and hold misses of
+T9 are closed. Flat timing across both levels meets hold (+0.1 ps) and
+misses setup by 2.9 ps on a path from the sequencer into lane 3.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.rst` that made them. Lane run L12 is the
+Figures name the run in `runs/runs.rst` that made them. Lane run L15 is the
 lane's RTL of 196da9f, routed in L9 and repaired on its extracted wires on
-the flow of 32a3050. Top run T9 is the top's RTL of ab837b6 on the flow of
-3435893 from floorplan to routing and of 00dea69 for its repair on
-extracted wires. Sign-off figures are the sign-off command's; the others
-come from the project's scripts on both final databases.
+the flow of 1273dbb. Top run T13 is the top's RTL of ab837b6, placed in T9
+on the flow of 3435893, with its tree, routing and repair on the flow of
+632572c. Sign-off figures are the sign-off command's; the others come from
+the project's scripts on both final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | **missed** at the top. Lane: setup +3.7 ps at SS, hold +1.2 ps at FF, every mode (SIGNOFF PASS). Top on the lane's views: setup -9.4 ps at SS (6 endpoints, `iss_op_i[0]` into a clock gate's enable), hold -0.9 ps at FF (`core_read_data[24]` into `s_axi_rdata[24]`). Flat across both levels: setup +3.3 ps at SS, hold -0.9 ps at FF on the same path (`make flat-timing-check`) | L12, T9 |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | insertion met, core skew **missed**: flat over all registers at SS, core 581.8 ps with a skew of 128.1 ps (the store path's spare registers at 581.8 ps); AXI 504.4 ps, skew 15.4 ps; lane and top register means 23.6 ps apart (`make clock-insertion-check`) | L12, T9 |
-| Idle standard-cell power at most 15% of full load | met: 11.7% (4.63 of 39.65 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L12, T9 |
-| Lane-0 scalar workload power at most 40% of full load | met: 22.6% (8.96 of 39.65 mW), same runs | L12, T9 |
-| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L12, T9 |
+| Timing closed in every mode, SS with OCV, hold at FF | **missed** at the top. Lane: setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top on the lane's views: setup -1.6 ps at SS in func and capture (3 endpoints, `st_ready_i` into `st_data_o[136]`), hold +0.1 ps at FF. Flat across both levels: setup -2.9 ps at SS (6 endpoints, `head_vl[2]` into lane 3), hold +0.1 ps at FF (`make flat-timing-check`) | L15, T13 |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | met: flat over all registers at SS, core 522.6 ps with a skew of 70.6 ps; AXI 509.7 ps, skew 14.3 ps; lane and top register means 22.5 ps apart (`make clock-insertion-check`) | L15, T13 |
+| Idle standard-cell power at most 15% of full load | met: 11.7% (4.65 of 39.64 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L15, T13 |
+| Lane-0 scalar workload power at most 40% of full load | met: 22.6% (8.97 of 39.64 mW), same runs | L15, T13 |
+| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L15, T13 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.66% (VDD) and 0.68% (VSS) fed at the bumps, lane 0.294%; sum 0.96% at full load, 1.20% at 1.25 times on VSS (VDD 1.19%) (`make ir-sum-check`) | L12, T9 |
-| SLVT at most 28% of cells | 19.6% (26,765 of 136,517 cells), both final databases, the lane counted four times | L12, T9 |
+| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.64% (VDD) and 0.68% (VSS) fed at the bumps, lane 0.294%; sum 0.96% at full load, 1.20% at 1.25 times on VSS (VDD 1.17%) (`make ir-sum-check`) | L15, T13 |
+| SLVT at most 28% of cells | 19.9% (27,004 of 135,857 cells), both final databases, the lane counted four times | L15, T13 |
 | Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
 | A result reaches a dependent operand in at most 8 cycles | **missed**: 9 cycles for the low element with one pipe, 10 for a routed B operand | specification, known misses |
 | Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
-| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,954 (over the estimate) (sign-off) | L12, T9 |
-| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L12, T9 |
-| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L12, T9 |
+| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,954 (over the estimate) (sign-off) | L15, T13 |
+| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L15, T13 |
+| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L15, T13 |
 
 ## Status
 
@@ -69,23 +67,25 @@ Closed:
 - The flow from RTL to GDS and hand-off views at both levels (LEF, Liberty
   for SS, TT and FF each from a session of its own, netlist, SPEF, SDC), with
   a repair stage on the extracted wires that swaps threshold-voltage flavours
-  in place.
-- The lane: SIGNOFF PASS in run L12, 27 checks (lock, design, bench,
+  in place and, at the top, a fast-corner stage for hold between the two
+  clocks.
+- The lane: SIGNOFF PASS in run L15, 27 checks (lock, design, bench,
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners,
   parasitics, slack, clocks, electrical, sdc, constrained, exceptions), with
   its figures recorded in `runs/signoff.csv`.
-- Top sign-off run T9 (on the lane's views of L12): 23 checks pass (lock, design, bench, coverage,
-  mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-  macros, grid, routing, power, lvs, corners, parasitics, sdc, constrained,
-  exceptions, goals). Its ir, drc and levels checks failed only on their
-  pending rows, which nothing failed under and which are now removed; its
-  figures are recorded in `runs/signoff.csv`. Against T8, the tie cells, the
-  divider's clock slew, the IR share and the DRC markers at the west pins are closed (no
-  marker in the 106 of 527 windows that the command drew).
+- Top sign-off run T13 (on the lane's views of L15), in full with DRC: 26
+  checks pass (lock, placement, size, grid, design, structure, equiv,
+  crossings, bench, parasitics, corners, macros, gatesim, coverage, routing,
+  exceptions, constrained, power, sdc, rtl, lvs, ir, mutants, drc, levels,
+  goals). Its clocks and electrical checks failed only on their pending rows
+  of T9, which nothing failed under and which are now removed. Clock slew is
+  56.5 ps at TT (limit 60), port-register skew 31.6 ps (limit 58.8), and no
+  pin breaks the slew or capacitance limits. Its figures are recorded in
+  `runs/signoff.csv`.
 - Top IR drop with the bumps as the specification places them (VDD and VSS
   on 50 um grids offset by 25 um, nine feed points under each 16 um pad):
-  0.66% and 0.68% against the top's share of 1.8%.
+  0.64% and 0.68% against the top's share of 1.8%.
 - Scan shift through all 74 chains and the four-state reset check pass on
   both final netlists (`make scan-shift-check`, `make reset-x-check` with
   `DFT_LANE_ODB` and `DFT_TOP_ODB` set to the final databases).
@@ -95,21 +95,17 @@ Closed:
   the sign-off command.
 
 Open (each in `signoff/pending` with its figure):
-- Top slack (T9): setup -9.4 ps at SS on 6 endpoints from `iss_op_i[0]`
-  into the enable of `inferred_clock_gate_86`. The repair stage left five
-  RVT gates on that path, so it did not read the path within its margin of
-  20 ps; hold -0.9 ps at
-  FF from `core_read_data[24]` into `s_axi_rdata[24]`, a path between the
-  two clocks that implementation leaves to sign-off (see below). Flat
-  timing shows the same hold miss.
-- Top clocks and electrical (T9): the tree builder put 20 of the store
-  path's spare registers on one leaf (`clkbuf_leaf_13__18458_`) across 256
-  um of the north strip. Their clock slew is 324 ps at TT (limit 60) and
-  340 ps at SS (limit 320), and the leaf's late arrival (581.8 ps) gives
-  the core clock 128.1 ps of flat skew and 63.8 ps of port-register skew at
-  `st_tag_o[6]` (limit 58.8). Cutting wide leaves after the tree (trial
-  T10) upset hold repair and was not kept; the top's tree needs another
-  pass.
+- Top slack (T13): setup -1.6 ps at SS in func and capture on 3 endpoints,
+  from `st_ready_i` through the store path's enable fan-out into
+  `st_data_o[136]` and its neighbours. Every cell on the path is SLVT, so
+  swaps in place cannot close it. The fan-out's first stage (a NOR2x2 with
+  131 ps of output slew into 21 fF) needs a larger driver, which means
+  placement and routing again.
+- Flat timing (L15 and T13): setup -2.9 ps at SS in func and capture on 6
+  endpoints, from `head_vl[2]` into `u_lane3/u_pending.pending_q[65]`.
+  The top's views of the lane read this path better than the flat design,
+  and implementation's 100 ps of extra uncertainty on the lane pins did
+  not cover it.
 - The known misses in `doc/specification.rst`: chained operand latency with
   one pipe and on the routed-B path, the routed-B rate (3.88 per cycle in the
   bench), the top's size against its estimate.
@@ -130,9 +126,20 @@ Weaknesses found and resolved or explained:
   for such an operation, so every shift of it gives zero, and a replay with
   random known start values gave no mismatch (seeds 1 and 7). Simulation
   pessimism, no design change.
-- The flow's two-corner session reads hold between `core_clk` and `axi_clk`
-  about 190 ps too pessimistic, so implementation leaves those paths to
-  sign-off. In T9 one of them misses by 0.9 ps.
+- The flow's two-corner sessions read hold between `core_clk` and `axi_clk`
+  about 190 ps too pessimistic, so those stages leave the paths out. The
+  top's stage `eco_clocks` repairs them with the fast corner alone (T13:
+  21 endpoints under 10 ps, none under 0 after it).
+- The tree builder scales its cluster diameter by the shorter side of a
+  net's sink region, which gave the store path's strip of registers leaves
+  up to 266 um wide (T9). The top's tree stage splits such leaves again.
+- The repair stage read its constraints before the extracted wires until
+  1273dbb, so its input budgets counted from another register than
+  sign-off's (17.3 ps apart on T9). Stage and sign-off now agree (L15:
+  +16.4 ps both).
+- Swapping a cell to SLVT and undoing the swap left an OpenROAD session's
+  timing wrong (L14: -1,097.7 ps in the session, +16.4 ps in a new one).
+  The repair stage now passes such cells over before any swap.
 - The repair stage on extracted wires passed its margins in the wrong unit
   until ff4d022, so its margins were close to zero in L9 and T8.
 - A repair with new buffers and routing of the changed nets on the routed
@@ -178,6 +185,6 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L12 and top run T9, recorded in
-`runs/third_pass.rst`; the bench, coverage and mutant figures from the
+The figures above come from lane run L15 and top run T13, recorded in
+`runs/fourth_pass.rst`; the bench, coverage and mutant figures from the
 sign-off command's runs on the testbench of e058f8e.
