@@ -54,6 +54,9 @@ export ECO_SETUP_MARGIN = 20
 # the default band of twice the hold margin the stage left setup at -23.1 ps
 # (run T12).
 export ECO_HOLD_GUARD = 10
+# That repair may also slow the leaf buffer of a register that still fails
+# setup, so that its clock edge comes later (run T13).
+export ECO_LATER_LEAVES = 1
 # Repeaters at least every 100 um, so that no top net reaches a far lane
 # on one long wire.
 export MAX_WIRE_LENGTH = 100

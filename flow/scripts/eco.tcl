@@ -196,6 +196,67 @@ dict for {endpoint cells} $misses {
   }
 }
 
+# LATER LEAVES
+# Where setup still fails at a register, the leaf buffer that clocks it is
+# tried in the slower flavours, which moves the capturing edge later. The
+# swap is kept only if those registers' worst setup slack rises, the
+# design's worst setup slack does not fall, its worst hold slack does not
+# fall below the lower of its value and the hold margin, and the leaf's
+# slew stays under 40 ps at SS. In run T13 every cell on the last
+# failing paths (st_ready_i into st_data_o[136]) was SLVT already, and the
+# registers on that leaf had 37 ps of hold slack or more.
+if { [info exists ::env(ECO_LATER_LEAVES)] && $::env(ECO_LATER_LEAVES) } {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
+    -endpoint_path_count 1 -slack_max 0]
+  set leaves {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set register [get_cells -quiet -of_objects $endpoint]
+    set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+    if { $clock_pin eq "" } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if { $driver ne "" } {
+      dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [get_full_name $endpoint]
+    }
+  }
+  dict for {name endpoints} $leaves {
+    set cell [get_cells $name]
+    set parts [flavour [get_property $cell ref_name]]
+    if { $parts eq "" || ![string match BUF* [get_property $cell ref_name]] } {
+      continue
+    }
+    lassign $parts base original
+    set best $original
+    set best_slack [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property [get_pins $pin] slack_max}]]
+    set setup_before [worst max]
+    set hold_before [worst min]
+    foreach vt {R L} {
+      if { $vt eq $original || [get_lib_cells -quiet */$base$vt] eq "" } {
+        continue
+      }
+      replace_cell $cell $base$vt
+      set slack [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property [get_pins $pin] slack_max}]]
+      set slew 0.0
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if { $slack > $best_slack && [worst max] >= $setup_before
+           && [worst min] >= min($hold_before, $hold_margin) && $slew < 40 } {
+        set best $vt
+        set best_slack $slack
+      }
+    }
+    replace_cell $cell $base$best
+    if { $best ne $original } {
+      lappend swaps [list $name $base$original setup]
+    }
+    puts [format "ECO leaf %s kept as %s, its failing registers at %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $name $best $best_slack [worst max] [worst min]]
+  }
+}
+
 set report [open $::stage_dir/reports/5_4_eco_swaps.rpt w]
 foreach swap $swaps {
   lassign $swap name old reason
