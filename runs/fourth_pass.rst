@@ -267,3 +267,48 @@ sequencer's ``head_vl[2]`` into lane 3, which the top's sign-off on the
 lane's views reads as met. Its hold miss of T9 between the clocks is gone.
 Every project check and the sign-off command ran on the final databases
 of both levels.
+
+A later leaf for the last setup paths, run T14
+----------------------------------------------
+
+The three registers that T13 missed sit on one leaf,
+``clkbuf_leaf_7__18453_`` (a BUFx8 in LVT), whose 20 registers had 37 ps
+of hold slack or more at FF. In a one-corner session on T13's final
+database, that buffer in RVT took the worst setup slack at SS from -1.6 to
++0.8 ps, left the worst hold slack at +9.0 ps (SS) and +0.1 ps (FF), and
+the leaf's slew at TT from 22.8 to 25.8 ps. The repair stage now does this
+by rule at the top (``ECO_LATER_LEAVES``): for a register that still fails
+setup after the swaps, the leaf buffer that clocks it is tried in the
+slower flavours, and kept only if those registers' setup rises, the
+design's worst setup and hold do not fall and the leaf's slew stays under
+40 ps at SS. A first version compared the design's worst setup slack,
+which the stage reads at a lane input with 100 ps of extra uncertainty, so
+it kept nothing; the rule now compares the leaf's own failing registers::
+
+    ECO leaf clkbuf_leaf_7__18453_ kept as R, its failing registers at 10.5 ps, setup WNS -7.6 ps, hold WNS 0.1 ps
+    5_4_eco: setup WNS -7.6 ps, TNS -7.6 ps, hold WNS 0.1 ps
+
+The remaining -7.6 ps of the stage is ``u_lane3/op_valid_i``, which
+carries implementation's extra 100 ps on the lane pins.
+
+The first sign-off run of T14 was stopped after its slack check had passed
+with no miss, so that the pending row for the top's slack could be taken
+out. A new start in the same folder was refused, since the stopped run
+had left it behind, so the recorded run wrote to
+``build/signoff/kelso_vfu-t14``. It ran in full, DRC included, on the
+lane's views of L15::
+
+    pass setup/func/SS: 0.000886 ns (at least 0), st_ready_i to inferred_clock_gate_53/ENA
+    pass hold/func/FF: 9.3e-05 ns (at least 0), u_store_path.spare_q[264]$_DFFE_PP_/QN to st_data_o[240]$_DFFE_PP_/SI
+    SIGNOFF PASS kelso_vfu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Clock slew (56.5 ps at TT), port skew (31.5 ps), IR drop (0.64% and 0.68%),
+power (69.0 mW) and DRC (0) are those of T13. The project's flat timing,
+clock insertion, cell target, scan shift and reset checks ran again on
+T14's final databases with T13's results: flat setup -2.9 ps on 6
+endpoints from ``head_vl[2]`` into lane 3, flat hold +0.1 ps, core clock
+522.6 ps with 70.6 ps of skew. The power ratios were measured on T13 only.
+The flat setup miss is the one check that keeps the design from being
+signed off. Its paths read as met in the top's sign-off, which times the
+lanes by their views, and the top's 100 ps of extra uncertainty on the
+lane pins in implementation did not cover the difference there.

@@ -286,15 +286,28 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0 from the router, 0 at sign-off
      - 35,729
+   * - T14
+     - ``kelso_vfu``
+     - ab837b6, T12 with the repair of 1d38b25 (one leaf buffer later)
+     - repair on extracted wires of T12 to GDS, views and a full sign-off
+       run on the lane of L15 (see ``fourth_pass.rst``); flat timing -2.9 ps
+       setup, +0.1 ps hold
+     - +0.9
+     - 0
+     - +0.1 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 35,729
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
 sign-off run of L7), ``first_pass.rst`` (runs L8 and T8 and the trials of
 the top's tree), ``second_pass.rst`` (run L9, and T8 from routing to
 sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
-``fourth_pass.rst`` (runs L13 to L15 and T11 to T13). The pictures in
-``pictures/`` show the placed top of run T9 (T11 to T13 start from that
-placement), the routed top of T13 and the routed lane of L12, drawn by
+``fourth_pass.rst`` (runs L13 to L15 and T11 to T14). The pictures in
+``pictures/`` show the placed top of run T9 (T11 to T14 start from that
+placement), the routed top of T13 (T14 differs from it only in one clock
+buffer's flavour) and the routed lane of L12, drawn by
 ``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
 lane's threshold-voltage flavours, so its layout is that of L12. The placed
 lane is that of L8.

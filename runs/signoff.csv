@@ -21,11 +21,11 @@ kelso_vfu,core_area_um2,51539.7
 kelso_vfu,die_area_um2,52206.9
 kelso_vfu,excepted_endpoints,0
 kelso_vfu,exceptions,6
-kelso_vfu,hold_slack_ns,7.5e-05
+kelso_vfu,hold_slack_ns,9.3e-05
 kelso_vfu,madd_rate_vs_plan,1
 kelso_vfu,period_ns,1.176
 kelso_vfu,power_mw,68.9901
-kelso_vfu,setup_slack_ns,-0.001641
+kelso_vfu,setup_slack_ns,0.000886
 kelso_vfu,synth_cells,19896
 kelso_vfu,timed_endpoints,22871
 kelso_vfu,wire_length_um,296068

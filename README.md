@@ -8,41 +8,40 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T13](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T13 (T14 differs only in one clock buffer's flavour)](runs/pictures/kelso_vfu_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS with their
-hand-off views, and each has had a full sign-off run. The lane (L15) gives
-SIGNOFF PASS. The top (T13) passes every check of the sign-off command but
-slack, which misses setup by 1.6 ps at SS on three store data registers fed
-from `st_ready_i`. Its clock slew, port skew, electrical and hold misses of
-T9 are closed. Flat timing across both levels meets hold (+0.1 ps) and
-misses setup by 2.9 ps on a path from the sequencer into lane 3.
+hand-off views, and each gives SIGNOFF PASS in a full sign-off run: the
+lane in run L15 and the top in run T14. The project's flat timing check
+across both levels still fails: it meets hold (+0.1 ps) and misses setup by
+2.9 ps on a path from the sequencer into lane 3, which the top's sign-off on
+the lane's timing views reads as met.
 
 ## Targets and results
 
 Figures name the run in `runs/runs.rst` that made them. Lane run L15 is the
 lane's RTL of 196da9f, routed in L9 and repaired on its extracted wires on
-the flow of 1273dbb. Top run T13 is the top's RTL of ab837b6, placed in T9
-on the flow of 3435893, with its tree, routing and repair on the flow of
-632572c. Sign-off figures are the sign-off command's; the others come from
+the flow of 1273dbb. Top run T14 is the top's RTL of ab837b6, placed in T9
+on the flow of 3435893, with its tree and routing on the flow of 000eef8 and
+its repair on extracted wires on that of 1d38b25. Sign-off figures are the sign-off command's; the others come from
 the project's scripts on both final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | **missed** at the top. Lane: setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top on the lane's views: setup -1.6 ps at SS in func and capture (3 endpoints, `st_ready_i` into `st_data_o[136]`), hold +0.1 ps at FF. Flat across both levels: setup -2.9 ps at SS (6 endpoints, `head_vl[2]` into lane 3), hold +0.1 ps at FF (`make flat-timing-check`) | L15, T13 |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | met: flat over all registers at SS, core 522.6 ps with a skew of 70.6 ps; AXI 509.7 ps, skew 14.3 ps; lane and top register means 22.5 ps apart (`make clock-insertion-check`) | L15, T13 |
-| Idle standard-cell power at most 15% of full load | met: 11.7% (4.65 of 39.64 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L15, T13 |
+| Timing closed in every mode, SS with OCV, hold at FF | met at each level, **missed** flat. Lane: setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top on the lane's views: setup +0.9 ps at SS, hold +0.1 ps at FF, every mode (SIGNOFF PASS). Flat across both levels: setup -2.9 ps at SS (6 endpoints, `head_vl[2]` into lane 3), hold +0.1 ps at FF (`make flat-timing-check`) | L15, T14 |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | met: flat over all registers at SS, core 522.6 ps with a skew of 70.6 ps; AXI 509.7 ps, skew 14.3 ps; lane and top register means 22.5 ps apart (`make clock-insertion-check`) | L15, T14 |
+| Idle standard-cell power at most 15% of full load | met: 11.7% (4.65 of 39.64 mW), bench activity replayed on both final netlists of T13, SS (`make power-ratios-check`; not run again on T14, which differs in one clock buffer's flavour) | L15, T13 |
 | Lane-0 scalar workload power at most 40% of full load | met: 22.6% (8.97 of 39.64 mW), same runs | L15, T13 |
-| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L15, T13 |
+| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L15, T14 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.64% (VDD) and 0.68% (VSS) fed at the bumps, lane 0.294%; sum 0.96% at full load, 1.20% at 1.25 times on VSS (VDD 1.17%) (`make ir-sum-check`) | L15, T13 |
-| SLVT at most 28% of cells | 19.9% (27,004 of 135,857 cells), both final databases, the lane counted four times | L15, T13 |
+| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.64% (VDD) and 0.68% (VSS) fed at the bumps, lane 0.294%; sum 0.96% at full load, 1.20% at 1.25 times on VSS (VDD 1.17%) (`make ir-sum-check`) | L15, T14 |
+| SLVT at most 28% of cells | 19.9% (27,004 of 135,857 cells), both final databases, the lane counted four times | L15, T14 |
 | Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
 | A result reaches a dependent operand in at most 8 cycles | **missed**: 9 cycles for the low element with one pipe, 10 for a routed B operand | specification, known misses |
 | Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
-| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,954 (over the estimate) (sign-off) | L15, T13 |
-| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L15, T13 |
-| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L15, T13 |
+| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,954 (over the estimate) (sign-off) | L15, T14 |
+| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L15, T14 |
+| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L15, T14 |
 
 ## Status
 
@@ -67,22 +66,24 @@ Closed:
 - The flow from RTL to GDS and hand-off views at both levels (LEF, Liberty
   for SS, TT and FF each from a session of its own, netlist, SPEF, SDC), with
   a repair stage on the extracted wires that swaps threshold-voltage flavours
-  in place and, at the top, a fast-corner stage for hold between the two
-  clocks.
+  in place (at the top also a slower flavour for a leaf buffer whose
+  registers still miss setup) and, at the top, a fast-corner stage for hold
+  between the two clocks.
 - The lane: SIGNOFF PASS in run L15, 27 checks (lock, design, bench,
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners,
   parasitics, slack, clocks, electrical, sdc, constrained, exceptions), with
   its figures recorded in `runs/signoff.csv`.
-- Top sign-off run T13 (on the lane's views of L15), in full with DRC: 26
-  checks pass (lock, placement, size, grid, design, structure, equiv,
-  crossings, bench, parasitics, corners, macros, gatesim, coverage, routing,
-  exceptions, constrained, power, sdc, rtl, lvs, ir, mutants, drc, levels,
-  goals). Its clocks and electrical checks failed only on their pending rows
-  of T9, which nothing failed under and which are now removed. Clock slew is
-  56.5 ps at TT (limit 60), port-register skew 31.6 ps (limit 58.8), and no
-  pin breaks the slew or capacitance limits. Its figures are recorded in
-  `runs/signoff.csv`.
+- The top: SIGNOFF PASS in run T14 (on the lane's views of L15), in full
+  with DRC, 29 checks (lock, placement, size, grid, design, structure,
+  equiv, crossings, bench, parasitics, corners, macros, gatesim, coverage,
+  routing, exceptions, constrained, power, sdc, rtl, lvs, ir, mutants, drc,
+  levels, goals, slack, clocks, electrical). Clock slew is 56.5 ps at TT
+  (limit 60), port-register skew 31.5 ps (limit 58.8), and no pin
+  breaks the slew or capacitance limits. Its figures are recorded in
+  `runs/signoff.csv`; its logs are in `build/signoff/kelso_vfu-t14`.
+- Flat clock insertion and skew (T13 and T14 alike): core 522.6 ps with
+  70.6 ps of skew, AXI 509.7 ps with 14.3 ps.
 - Top IR drop with the bumps as the specification places them (VDD and VSS
   on 50 um grids offset by 25 um, nine feed points under each 16 um pad):
   0.64% and 0.68% against the top's share of 1.8%.
@@ -95,17 +96,11 @@ Closed:
   the sign-off command.
 
 Open (each in `signoff/pending` with its figure):
-- Top slack (T13): setup -1.6 ps at SS in func and capture on 3 endpoints,
-  from `st_ready_i` through the store path's enable fan-out into
-  `st_data_o[136]` and its neighbours. Every cell on the path is SLVT, so
-  swaps in place cannot close it. The fan-out's first stage (a NOR2x2 with
-  131 ps of output slew into 21 fF) needs a larger driver, which means
-  placement and routing again.
-- Flat timing (L15 and T13): setup -2.9 ps at SS in func and capture on 6
+- Flat timing (L15 and T14): setup -2.9 ps at SS in func and capture on 6
   endpoints, from `head_vl[2]` into `u_lane3/u_pending.pending_q[65]`.
   The top's views of the lane read this path better than the flat design,
   and implementation's 100 ps of extra uncertainty on the lane pins did
-  not cover it.
+  not cover it. This check keeps the design from being signed off.
 - The known misses in `doc/specification.rst`: chained operand latency with
   one pipe and on the routed-B path, the routed-B rate (3.88 per cycle in the
   bench), the top's size against its estimate.
@@ -185,6 +180,6 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L15 and top run T13, recorded in
+The figures above come from lane run L15 and top runs T13 and T14, recorded in
 `runs/fourth_pass.rst`; the bench, coverage and mutant figures from the
 sign-off command's runs on the testbench of e058f8e.
