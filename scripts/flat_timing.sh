@@ -70,9 +70,16 @@ for corner in $corners; do
     fi
     read -r _ check _ _ wns tns violations unconstrained unclocked <<< "$line"
     worst=$(grep -m 1 '^path ' "$work/$name.result" | cut -d ' ' -f 3-)
-    verdict=$(awk -v wns="$wns" -v open="$((unconstrained + unclocked))" 'BEGIN { print (wns < 0 || open > 0 ? "FAIL" : "PASS") }')
+    slew=$(grep -m 1 '^slew ' "$work/$name.result" || true)
+    if [ -z "$slew" ]; then
+      echo "FAIL $mode $corner: no slew line in $work/$name.result"
+      continue
+    fi
+    read -r _ slew_count _ <<< "$slew"
+    verdict=$(awk -v wns="$wns" -v open="$((unconstrained + unclocked))" -v slew="$slew_count" \
+      'BEGIN { print (wns < 0 || open > 0 || slew > 0 ? "FAIL" : "PASS") }')
     echo "$verdict $check $mode $corner: WNS $wns ps, TNS $tns ps, $violations endpoints below zero," \
-      "$unconstrained endpoints untimed, $unclocked clock pins without a clock, worst $worst"
+      "$unconstrained endpoints untimed, $unclocked clock pins without a clock, worst $worst; ${slew#slew }"
   done
 done | tee "$work/summary.txt"
 grep -q '^FAIL' "$work/summary.txt" && exit 1
@@ -80,4 +87,4 @@ grep -q '^FAIL' "$work/summary.txt" && exit 1
   echo "FAIL: not every corner and mode gave a result"
   exit 1
 }
-echo "flat timing: every mode meets setup at SS and hold at FF"
+echo "flat timing: every mode meets setup at SS and hold at FF, and no pin is over its slew limit"

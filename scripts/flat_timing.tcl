@@ -49,6 +49,36 @@ set wns [sta::time_sta_ui $worst]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 set violations [sta::endpoint_violation_count $side]
 
+# SLEW
+# Sign-off times the top on the lanes' views, which give a lane input no
+# slew limit, so a top net's slew at a lane's input is judged here only.
+# Both figures come in the libraries' unit, ps.
+if { [sta::max_slew_check_limit] <= 0 || [sta::max_slew_check_limit] > 1e6 } {
+  close $result
+  error "no slew limit found"
+}
+set slew_count [sta::max_slew_violation_count]
+set slew_slack [sta::max_slew_check_slack]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_report [sta::redirect_string_end]
+set slew_worst none
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin] } {
+    set slew_worst $pin
+    break
+  }
+}
+if { $slew_count > 0 && $slew_worst eq "none" } {
+  close $result
+  error "report_check_types listed no slew violator of the $slew_count counted"
+}
+set slew_line [format "slew %d pins over their limit, least slew slack %.1f ps" $slew_count $slew_slack]
+if { $slew_count > 0 } {
+  append slew_line " at $slew_worst"
+}
+puts $result $slew_line
+
 # WORST ENDPOINTS
 set paths [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 if { [llength $paths] == 0 } {
@@ -66,3 +96,6 @@ close $result
 set report $::env(FLAT_REPORT)
 report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay $side -format end -group_path_count 50 -endpoint_path_count 1 -digits 1 >> $report
+set stream [open $report a]
+puts $stream $slew_report
+close $stream
