@@ -1,6 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
+# Detailed routing of the top is the longest stage (2 h 14 min on eight
+# threads in run T12) and runs alone, so it takes fourteen of the fifteen
+# cores. A run repeats exactly only at the same thread count.
+ROUTE_THREADS_vfu_lane ?= $(FLOW_THREADS)
+ROUTE_THREADS_kelso_vfu ?= 14
 
 # The platform's list is replaced, so it is repeated here. DFFHQx4 has no
 # scan twin, so synthesis must leave it out.
@@ -60,7 +65,7 @@ $(FLOW_BUILD)/$(1)/5_1_global_route.odb: $(FLOW_BUILD)/$(1)/4_2_cts_repair.odb f
 	$$(call flow_stage,$(1),global_route,5_1_global_route)
 
 $(FLOW_BUILD)/$(1)/5_2_detail_route.odb: $(FLOW_BUILD)/$(1)/5_1_global_route.odb flow/scripts/detail_route.tcl
-	$$(call flow_stage,$(1),detail_route,5_2_detail_route)
+	$$(call flow_stage,$(1),detail_route,5_2_detail_route) NUM_CORES=$(ROUTE_THREADS_$(1))
 
 $(FLOW_BUILD)/$(1)/5_3_antennas.odb: $(FLOW_BUILD)/$(1)/5_2_detail_route.odb flow/scripts/antennas.tcl
 	$$(call flow_stage,$(1),antennas,5_3_antennas)

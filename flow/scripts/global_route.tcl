@@ -30,6 +30,18 @@ repair_design -slew_margin 25 -cap_margin 20 {*}$wire_limit
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold
 global_route -start_incremental
+
+# LONG WIRES
+# Timing repair after repair_design may take out buffers that kept a net
+# short. At the top a net from the trunk to lane 3 was left 221 um long
+# (run T14), and its slew at the lane pin was more than the lane's view
+# could judge. A net whose driver is more than 1.2 times the wire limit from
+# a sink therefore gets repeaters on the line from the driver to its far
+# sinks, one for each further wire limit, before legalization.
+if { [info exists ::env(MAX_WIRE_LENGTH)] } {
+  source [file join [file dirname [info script]] long_wires.tcl]
+  repair_long_wires $::env(MAX_WIRE_LENGTH) BUFx6f_ASAP7_75t_SL
+}
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement $::legal_displacement
 global_route -end_incremental -verbose \
