@@ -298,6 +298,41 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0 from the router, 0 at sign-off
      - 35,729
+   * - T15
+     - ``kelso_vfu``
+     - ab837b6, T14's repair on extracted wires with 20 paths to each
+       endpoint
+     - repair on extracted wires of T12, stopped there (see
+       ``fifth_pass.rst``)
+     - -7.6 (stage)
+     - not read
+     - +0.1 (stage)
+     - 0
+     - not checked
+     - not read
+   * - T16
+     - ``kelso_vfu``
+     - ab837b6, T14's tree with repeaters on long wires at global route
+     - global route; detailed routing cut off after 2 h 14 min by a machine
+       restart, build folder lost (see ``fifth_pass.rst``)
+     - -12.2 (global route, flow)
+     - -41.1
+     - +9.7
+     - 0
+     - not routed
+     - not read
+   * - L16
+     - ``vfu_lane``
+     - 196da9f, flow of 9500dfc, from a clean build folder
+     - ``make vfu_lane-handoff`` from RTL to GDS and views (detailed routing
+       78 min on eight threads), full sign-off run, SIGNOFF PASS with the
+       figures of L15 (see ``fifth_pass.rst``)
+     - +16.4
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 4,504
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
