@@ -111,7 +111,7 @@ The machine that held the build folders of L15 and T14 was replaced, so
 both levels were built again from the checkout at 9500dfc into an empty
 build folder. ``make vfu_lane-handoff`` took the lane from its RTL to GDS
 and hand-off views in 1 h 57 min (13:13 to 15:10), detailed routing 78
-minutes of it on eight threads with no violation left after the seventh
+minutes of it on eight threads with no violation left after the fifth
 iteration. Every stage figure matched the earlier runs: 4.4 ps of setup and
 -9.8 ps of hold at global route as in L8, -11.2 ps of setup before the
 repair on extracted wires as in L8's final database, and +16.4 ps after it
