@@ -122,3 +122,127 @@ Sign-off of L16 (``signoff run signoff/vfu_lane.toml -j 6 --record``) gave
 SIGNOFF PASS with 27 checks, and its 29 recorded figures in
 ``signoff.csv`` are those of L15 unchanged: setup +16.4 ps at SS, hold
 +1.5 ps at FF, 14.702 mW, 25,799 synthesized cells.
+
+Rebuild of the top, run T17
+---------------------------
+
+``make kelso_vfu-handoff`` then built the top at 9500dfc on the views of
+L16, from its RTL to GDS and hand-off views in 2 h 20 min (15:10 to
+17:30). Detailed routing took 1 h 28 min on fourteen threads, 13
+iterations, and left no violation (297,372 um of wire, 290,756 vias).
+Stage figures, with the flow's 100 ps of uncertainty on lane pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - detailed placement
+     - +4.5
+     - 0
+     - -3.8
+   * - tree and its repair
+     - +0.9
+     - 0
+     - +9.8
+   * - global route before repair
+     - -173.9
+     - -28,728.8
+     - -37.6
+   * - global route, repair and repeaters (overflow 0)
+     - -49.0
+     - -591.9
+     - +9.4
+   * - extracted, before repair
+     - -35.5
+     - -589.5
+     - -14.1
+   * - repair on extracted wires, final
+     - -22.4
+     - -77.0
+     - -12.1
+
+The long-wire pass found one net, ``net2671`` (220.8 um, from the trunk
+buffer ``place2672`` to ``u_lane3/op_valid_i``), the same connection as
+T14's ``net2695``, and put two repeaters on it, moved at most 6.8 um in
+legalization. At global route that wire cost 43.9, 81.8 and 23.2 ps over
+its three segments and left 78.7 ps of slew at the lane pin.
+
+T17 is not T14 rebuilt. T14's placement was T9's, which was synthesized
+and placed on the views of an earlier lane run; T12 to T14 redid only the
+tree and what follows, on the views of L15. A build from the checkout
+synthesizes and places the top on the views of L16 (equal to L15), so its
+placement and tree differ from T14's, and the repair settings tuned on
+T12 did not close it.
+
+Sign-off of T17 (``signoff run signoff/kelso_vfu.toml -j 8 --record``,
+in full with DRC, 38 minutes on eight threads) ended SIGNOFF FAIL on
+``slack`` and ``clocks``; the 27 other checks passed, DRC among them (106
+of the die's 527 windows), with 68.4 mW of power and 297,372 um of wire.
+Its misses::
+
+    slack   setup/func/SS: -0.014462 ns, iss_op_i[37] to inferred_clock_gate_80/ENA;
+            8 of 7424 endpoints miss (capture alike)
+            hold/func/FF: -0.01211 ns, u_store_path.spare_q[196]$_DFFE_PP_/QN to
+            u_load_buffer.g_macro[2].u_sram.write_data_i[42]$_DFFE_PP_/SI;
+            6 of 7424 endpoints miss (also -0.00162 ns at SS and -0.007049 ns
+            at TT, and in shift and capture alike)
+    clocks  port_skew/func/SS/core_clk: 0.071139 ns (at most 0.0588),
+            u_sequencer.queue_op_q[163]$_DFFE_PP_/CLK at 0.5529, mean 0.4817;
+            48 of 988 port registers over (capture alike)
+
+What the reports show of the causes:
+
+- The setup miss is an input port path into a clock gate's enable. Seven
+  hold buffers from the global route stage's hold repair sit on it (about
+  200 ps at SS), and the gate's clock arrives at 389.3 ps, 131.5 ps before
+  the 520.8 ps from which the port's budget counts. The cells after the
+  hold buffers also carry the hold-critical side, so the repair on
+  extracted wires left them (its last setup round swapped nothing).
+- The hold miss is a direct scan connection from a store path spare
+  register to a load buffer register, 39.3 ps apart in clock arrival at
+  FF. With no logic between them, a threshold swap in place has nothing to
+  slow; the repair stage kept both registers in their flavours.
+- The port skew comes from late top leaves: the top's registers span 480.7
+  to 592.1 ps, where the lanes' span 454.8 to 510.1 ps.
+
+The project's checks on L16 and T17 (``checks`` in ``make signoff``, run
+one after another beside sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - FAIL: setup -5.9 ps at SS in func and capture (11 endpoints, from
+       ``load_vd[1]`` into ``u_lane3/u_pending.pending_q[6]``); hold -13.4 ps
+       at FF in func, -15.6 ps in capture and shift (127 endpoints, from
+       ``ld_data_i[115]`` into the load buffer); ``u_lane1/hold2187/A`` 45.0
+       ps over its slew limit. That pin is on ``u_lane1/lw_mask_i[1]``, which
+       a NOR2x1 drives over 72 um, under the wire limit; the lane's views set
+       no slew limit on lane inputs, so neither the top's repair nor its
+       electrical check sees it
+   * - clock insertion
+     - FAIL on core skew: core 592.1 ps, skew 137.3 ps; AXI 483.6 ps, skew
+       14.7 ps; lane and top register means 6.3 ps apart
+   * - power ratios
+     - pass: idle 11.3% (4.389 of 38.866 mW), scalar 22.7% (8.838 mW)
+   * - cell targets
+     - pass: 99.0% of flops gated (14,632 of 14,780), SLVT 17.8% (23,917 of
+       134,377 cells)
+   * - IR sum
+     - pass: top 0.6135% (VDD) and 0.6587% (VSS), lane 0.2937% and
+       0.2803%; 1.13% and 1.17% at 1.25 times full load against 3%
+   * - scan shift
+     - pass: all 74 chains give their pattern back
+   * - reset, four-state
+     - pass: no control output unknown after reset
+
+Next steps that these results point to: a slew limit on the lane's input
+pins in its views (or in the top's constraints) so that the top repairs
+the edges into the lanes; hold repair with buffers on the routed top in
+the session of its detailed routing, where the router stays incremental;
+and the top's late leaves against the port registers' skew.

@@ -333,16 +333,31 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0
      - 4,504
+   * - T17
+     - ``kelso_vfu``
+     - ab837b6, flow of 9500dfc, from a clean build folder on the views of
+       L16
+     - ``make kelso_vfu-handoff`` from RTL to GDS and views (detailed
+       routing 1 h 28 min on fourteen threads), full sign-off run,
+       SIGNOFF FAIL on slack and clocks (see ``fifth_pass.rst``)
+     - -14.5
+     - -43.3
+     - -12.1 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 35,644
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
 sign-off run of L7), ``first_pass.rst`` (runs L8 and T8 and the trials of
 the top's tree), ``second_pass.rst`` (run L9, and T8 from routing to
 sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
-``fourth_pass.rst`` (runs L13 to L15 and T11 to T14). The pictures in
+``fourth_pass.rst`` (runs L13 to L15 and T11 to T14), ``fifth_pass.rst``
+(runs T15 to T17 and L16). The pictures in
 ``pictures/`` show the placed top of run T9 (T11 to T14 start from that
-placement), the routed top of T13 (T14 differs from it only in one clock
-buffer's flavour) and the routed lane of L12, drawn by
+placement), the routed top of T17 and the routed lane of L12, drawn by
 ``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
-lane's threshold-voltage flavours, so its layout is that of L12. The placed
-lane is that of L8.
+lane's threshold-voltage flavours, so its layout is that of L12, and the
+picture drawn from L16's final database is the same file byte for byte.
+The placed lane is that of L8. The routed top of T13 is in the history of
+``pictures/kelso_vfu_routed.png`` before the records of T17.
