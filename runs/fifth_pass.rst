@@ -167,8 +167,9 @@ Stage figures, with the flow's 100 ps of uncertainty on lane pins:
 The long-wire pass found one net, ``net2671`` (220.8 um, from the trunk
 buffer ``place2672`` to ``u_lane3/op_valid_i``), the same connection as
 T14's ``net2695``, and put two repeaters on it, moved at most 6.8 um in
-legalization. At global route that wire cost 43.9, 81.8 and 23.2 ps over
-its three segments and left 78.7 ps of slew at the lane pin.
+legalization. At global route the two repeater stages read 43.9 and 81.8
+ps, each with the wire before it, the last wire 23.2 ps, and the slew at
+the lane pin 78.7 ps.
 
 T17 is not T14 rebuilt. T14's placement was T9's, which was synthesized
 and placed on the views of an earlier lane run; T12 to T14 redid only the
@@ -196,11 +197,17 @@ Its misses::
 What the reports show of the causes:
 
 - The setup miss is an input port path into a clock gate's enable. Seven
-  hold buffers from the global route stage's hold repair sit on it (about
-  200 ps at SS), and the gate's clock arrives at 389.3 ps, 131.5 ps before
-  the 520.8 ps from which the port's budget counts. The cells after the
-  hold buffers also carry the hold-critical side, so the repair on
-  extracted wires left them (its last setup round swapped nothing).
+  hold buffers from the global route stage's hold repair sit on it, and
+  the gate's clock arrives at 389.3 ps, 131.5 ps before the 520.8 ps from
+  which the port's budget counts. The hold round of the repair on extracted
+  wires swapped all seven from SLVT to RVT (2,131 hold swaps in all, in
+  ``5_4_eco_swaps.rpt``), which made them about 200 ps at SS. That round
+  undoes a swap only when the design's worst setup falls below the lower of
+  its value before and the margin, and the worst was a path from lane 3
+  back into lane 3 at -22.4 ps with the flow's 100 ps on lane pins, so a
+  swap that took this path below zero was kept. None of the path's cells
+  was swapped for setup. A guard on the setup slack through the swapped
+  cell itself would have kept them.
 - The hold miss is a direct scan connection from a store path spare
   register to a load buffer register, 39.3 ps apart in clock arrival at
   FF. With no logic between them, a threshold swap in place has nothing to
@@ -241,8 +248,9 @@ one after another beside sign-off):
    * - reset, four-state
      - pass: no control output unknown after reset
 
-Next steps that these results point to: a slew limit on the lane's input
-pins in its views (or in the top's constraints) so that the top repairs
-the edges into the lanes; hold repair with buffers on the routed top in
+Next steps that these results point to: a setup guard on each hold swap
+of the repair on extracted wires, through the swapped cell; a slew limit
+on the lane's input pins in its views (or in the top's constraints) so
+that the top repairs the edges into the lanes; hold repair with buffers on the routed top in
 the session of its detailed routing, where the router stays incremental;
 and the top's late leaves against the port registers' skew.

@@ -107,8 +107,10 @@ Open (each in `signoff/pending` with its figure):
 - Top timing (T17), `slack`: setup -14.5 ps at SS in func and capture on 8
   endpoints, from `iss_op_i[37]` into `inferred_clock_gate_80/ENA`. The
   input path carries seven hold buffers from the global route stage's hold
-  repair (about 200 ps at SS), and the clock gate's clock comes 130 ps
-  before the registers' mean. Hold -12.1 ps at FF in every mode on 6
+  repair, which the hold round of the repair on extracted wires swapped to
+  RVT (about 200 ps at SS): that round guards only the design's worst setup,
+  held at -22.4 ps in the stage by a lane-to-lane path, and not the setup
+  through the swapped cell. Hold -12.1 ps at FF in every mode on 6
   endpoints, from `u_store_path.spare_q[196]` into the scan input of
   `u_load_buffer.g_macro[2].u_sram.write_data_i[42]`: a direct scan
   connection across 39 ps of clock skew, which a swap in place cannot mend.
