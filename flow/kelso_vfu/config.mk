@@ -45,6 +45,10 @@ export CTS_CLUSTER_DIAMETER = 40
 export MACRO_WRITE_CLOCK_LEAD = 80
 export CTS_ROUTING_LAYERS = M5-M7
 export HOLD_MARGIN = 10
+# Hold slack (ps) that a direct scan link across a clock skew of more than
+# 10 ps must keep at global route. The skew of such links moved by up to
+# 33 ps between global route and extraction (run T17).
+export SCAN_LINK_HOLD_GUARD = 35
 # Setup margin of the repair on extracted wires (ps). Sign-off read the
 # worst input path 14.2 ps worse than this stage (run T8).
 export ECO_SETUP_MARGIN = 20

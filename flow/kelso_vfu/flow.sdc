@@ -19,3 +19,9 @@ set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
 # gives them that much more setup uncertainty. Sign-off's constraints keep
 # the specification's 35 ps.
 set_clock_uncertainty -setup 100 [get_pins u_lane*/core_clk]
+
+# The kit's cells give their 320 ps slew limit on input pins only, and the
+# lanes' timing views give none, so repair never judged a top net that ends
+# at a lane. One such net, from a NOR2x1 over 72 um into lane 1, reached
+# 364 ps at the lane pin (run T17). The same limit is set on every pin.
+set_max_transition 320 [current_design]

@@ -110,11 +110,15 @@ proc mean_arrival { insts } {
   return [expr {$count ? $total / $count : 0.0}]
 }
 
-proc delay_chains {} {
+# With branches set, a chain also starts where a delay buffer drives more
+# than one load, so that the chains nested below such a branch are found.
+proc delay_chains { {branches 0} } {
   set chains {}
   foreach inst [insts_named delaybuf_*] {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if { $driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]] } {
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if { $driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]
+         && !($branches && [llength [input_loads $input]] > 1) } {
       continue
     }
     set chain [list $inst]
@@ -142,7 +146,7 @@ proc remove_single_load_buffers {} {
 }
 
 # A chain nested in one that was shortened waits for the next round.
-proc trim_delay_chains { clock } {
+proc trim_delay_chains { clock {branches 0} {rounds 4} } {
   set clocked {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -151,11 +155,11 @@ proc trim_delay_chains { clock } {
       dict set clocked $inst 1
     }
   }
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set padded {}
     set chains {}
-    foreach chain [delay_chains] {
+    foreach chain [delay_chains $branches] {
       lassign [tree_below [[[lindex $chain end] findITerm Y] getNet]] registers delays
       set registers [lmap inst $registers {expr {[dict exists $clocked $inst] ? $inst : [continue]}}]
       if { [llength $registers] == 0 } {

@@ -183,10 +183,14 @@ proc recluster_leaves { limit } {
 recluster_leaves [expr {1.5 * $::env(CTS_CLUSTER_DIAMETER)}]
 
 # TREE TRIM
+# At the top the tree builder nests its delay chains: a chain branches to a
+# leaf buffer and to a further chain. The trim also takes those nested
+# chains, which in run T17 held the sequencer's queue and exception
+# registers (gates of 15 to 48 registers each) up to 85 ps after the others.
 set_propagated_clock [all_clocks]
 remove_single_load_buffers
-trim_delay_chains core_clk
-trim_delay_chains axi_clk
+trim_delay_chains core_clk 1 8
+trim_delay_chains axi_clk 1 8
 
 # The buffer macros' gates clock no register, so the tree builder padded
 # them to the registers' insertion and the trim leaves them alone. Those

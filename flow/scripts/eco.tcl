@@ -113,10 +113,25 @@ for {set round 0} {$round < 10} {incr round} {
 }
 puts "ECO setup: [dict size $passed] cells passed over for hold"
 
+# Worst setup slack through the cell's outputs.
+proc cell_setup {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack ne "INF" } {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
 # Hold at both corners, since sign-off found hold misses at SS too, where
 # the clock's variation is widest: buffers on a failing path go to RVT, one
-# at a time, and a swap that takes setup lower, and below its margin, is
-# undone.
+# at a time. A swap is undone when it takes the setup slack through the
+# cell, or the design's worst, lower and below the margin. In run T17 the
+# design's worst was a path into lane 3 at -22.4 ps, so a guard on the worst
+# alone let seven buffers on one input path go to RVT, and sign-off read
+# -14.5 ps on it.
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $hold_margin]
@@ -127,11 +142,13 @@ for {set round 0} {$round < 10} {incr round} {
       continue
     }
     set before [worst max]
+    set cell_before [cell_setup $cell]
     set old [swap_cell $cell R]
     if { $old eq "" } {
       continue
     }
-    if { [worst max] < min($before, $setup_margin) } {
+    if { [worst max] < min($before, $setup_margin)
+         || [cell_setup $cell] < min($cell_before, $setup_margin) } {
       replace_cell $cell $old
       continue
     }
