@@ -221,10 +221,13 @@ dict for {endpoint cells} $misses {
 # fall below the lower of its value and the hold margin, and the leaf's
 # slew stays under 40 ps at SS. In run T13 every cell on the last
 # failing paths (st_ready_i into st_data_o[136]) was SLVT already, and the
-# registers on that leaf had 37 ps of hold slack or more.
+# registers on that leaf had 37 ps of hold slack or more. Registers under
+# 10 ps of setup slack count as failing: the flat timer read the input path
+# from st_ready_i into st_data_o[76] at -1.5 ps in capture where this stage
+# read +2.4 ps (run T18).
 if { [info exists ::env(ECO_LATER_LEAVES)] && $::env(ECO_LATER_LEAVES) } {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
-    -endpoint_path_count 1 -slack_max 0]
+    -endpoint_path_count 1 -slack_max 10]
   set leaves {}
   foreach path $paths {
     set endpoint [get_property $path endpoint]
@@ -272,6 +275,47 @@ if { [info exists ::env(ECO_LATER_LEAVES)] && $::env(ECO_LATER_LEAVES) } {
     puts [format "ECO leaf %s kept as %s, its failing registers at %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
       $name $best $best_slack [worst max] [worst min]]
   }
+}
+
+# CLOCK SLEW
+# Sign-off holds register clock pins to 60 ps at TT, a corner that this
+# stage does not load. At SS the pins read about 1.18 times their TT slew
+# (run T18: 72.4 ps at SS on u_load_buffer.g_macro[0].u_sram.write_data_i[1]
+# where sign-off read 61.5 ps at TT), so a leaf buffer with a register over
+# 65 ps at SS goes to SLVT, unless setup or hold then falls below the lower
+# of its value and its margin.
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+    continue
+  }
+  if { [get_property $pin slew_max] > 65.0 } {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { $driver ne "" } {
+      dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+foreach name [dict keys $leaves] {
+  set cell [get_cells $name]
+  if { ![string match BUF* [get_property $cell ref_name]] } {
+    puts "ECO clock slew: $name is not a buffer and stays"
+    continue
+  }
+  set setup_before [worst max]
+  set hold_before [worst min]
+  set old [swap_cell $cell SL]
+  if { $old eq "" } {
+    puts "ECO clock slew: $name has no faster flavour"
+    continue
+  }
+  if { [worst max] < min($setup_before, $setup_margin) || [worst min] < min($hold_before, $hold_margin) } {
+    replace_cell $cell $old
+    puts [format "ECO clock slew: %s kept as %s, setup WNS %.1f ps, hold WNS %.1f ps" $name $old [worst max] [worst min]]
+    continue
+  }
+  lappend swaps [list $name $old slew]
+  puts [format "ECO clock slew: %s to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" $name [worst max] [worst min]]
 }
 
 set report [open $::stage_dir/reports/5_4_eco_swaps.rpt w]
