@@ -346,6 +346,32 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0 from the router, 0 at sign-off
      - 35,644
+   * - T18
+     - ``kelso_vfu``
+     - ab837b6, flow of 3e0da2d, on the views of L16
+     - ``make kelso_vfu-handoff`` from RTL to GDS and views (detailed
+       routing 1 h 13 min on fourteen threads), full sign-off run: every
+       timing item and port skew met, SIGNOFF FAIL on clock slew at TT
+       (61.5 ps, one pin) and on T17's stale pending rows (see
+       ``sixth_pass.rst``)
+     - +1.4
+     - 0
+     - +2.5 (SS), +3.2 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 35,631
+   * - T19
+     - ``kelso_vfu``
+     - ab837b6, flow of 7ab8151, on the views of L16
+     - T18's routed database from the repair on extracted wires on, to GDS
+       and views (6 minutes), full sign-off run, SIGNOFF PASS, 29 checks
+       (see ``sixth_pass.rst``)
+     - +9.7
+     - 0
+     - +2.5 (SS), +3.2 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 35,631
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
@@ -353,11 +379,13 @@ sign-off run of L7), ``first_pass.rst`` (runs L8 and T8 and the trials of
 the top's tree), ``second_pass.rst`` (run L9, and T8 from routing to
 sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
 ``fourth_pass.rst`` (runs L13 to L15 and T11 to T14), ``fifth_pass.rst``
-(runs T15 to T17 and L16). The pictures in
+(runs T15 to T17 and L16), ``sixth_pass.rst`` (runs T18 and T19). The
+pictures in
 ``pictures/`` show the placed top of run T9 (T11 to T14 start from that
-placement), the routed top of T17 and the routed lane of L12, drawn by
+placement), the routed top of T19 and the routed lane of L12, drawn by
 ``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
 lane's threshold-voltage flavours, so its layout is that of L12, and the
 picture drawn from L16's final database is the same file byte for byte.
-The placed lane is that of L8. The routed top of T13 is in the history of
-``pictures/kelso_vfu_routed.png`` before the records of T17.
+The placed lane is that of L8. The routed tops of T13 and T17 are in the
+history of ``pictures/kelso_vfu_routed.png``; T19 swaps cells in place on
+T18's layout, and its picture is T18's byte for byte.

@@ -8,49 +8,46 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T17](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T19](runs/pictures/kelso_vfu_routed.png)
 
-The design is **not signed off**. Both levels were built again from this
-checkout into an empty build folder (`make vfu_lane-handoff`, then `make
-kelso_vfu-handoff`, at 9500dfc):
+Both levels give SIGNOFF PASS, and every project check passes on their
+final databases:
 
-- The lane, run L16, gives SIGNOFF PASS with every figure of the earlier
-  run L15, and the same layout.
-- The top, run T17, is routed to GDS with its hand-off views but **fails**
-  sign-off on `slack` and `clocks`, and the project's flat timing and flat
-  clock skew checks fail on it too.
+- The lane, run L16, built from an empty build folder with `make
+  vfu_lane-handoff` at 9500dfc.
+- The top, run T19, on L16's views: run T18 (`make kelso_vfu-handoff` at
+  3e0da2d, from synthesis to GDS), then T18's routed database from the
+  repair stage on with the flow of 7ab8151.
 
-An earlier top run, T14, gave SIGNOFF PASS (setup +0.9 ps, hold +0.1 ps),
-with only the flat check open. T14 was placed in run T9 on the views of an
-earlier lane run, and only its tree and what follows were rebuilt, so the
-checkout does not build it again. Its databases were lost with the machine
-that held them. Its figures stand in `runs/fourth_pass.rst` as a record
-only.
+The design is still **not signed off** as the specification defines it.
+One `make signoff` run from a clean checkout has not been made at this
+flow (it takes about five hours), and one target of the specification, the
+chained operand latency, is a known miss of the design.
 
 ## Targets and results
 
 Figures name the run in `runs/runs.rst` that made them. Lane run L16 and top
-run T17 are the RTL of 196da9f (lane) and ab837b6 (top) on the flow of
-9500dfc, built from an empty build folder. Sign-off figures are the sign-off
-command's; the others come from the project's scripts on both final
-databases.
+run T19 are the RTL of 196da9f (lane) and ab837b6 (top); L16 is on the flow
+of 9500dfc and T19 on that of 7ab8151, whose changes the lane does not take.
+Sign-off figures are the sign-off command's; the others come from the
+project's scripts on both final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | met at the lane, **missed** at the top and flat. Lane: setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top on the lane's views: setup -14.5 ps at SS in func and capture (8 endpoints, `iss_op_i[37]` into a clock gate's enable), hold -12.1 ps at FF in every mode (6 endpoints, scan inputs of the load buffer's write data registers). Flat across both levels: setup -5.9 ps at SS (11 endpoints, `load_vd[1]` into lane 3), hold -13.4 ps at FF in func and -15.6 ps in capture and shift, and one lane input pin over the slew limit (`make flat-timing-check`) | L16, T17 |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | core **missed** on skew: 592.1 ps insertion with 137.3 ps of skew, flat over all registers at SS; AXI 483.6 ps, skew 14.7 ps; lane and top register means 6.3 ps apart (`make clock-insertion-check`) | L16, T17 |
-| Idle standard-cell power at most 15% of full load | met: 11.3% (4.39 of 38.87 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L16, T17 |
-| Lane-0 scalar workload power at most 40% of full load | met: 22.7% (8.84 of 38.87 mW), same runs | L16, T17 |
-| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L16, T17 |
+| Timing closed in every mode, SS with OCV, hold at FF | met. Lane: setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top on the lane's views: setup +9.7 ps at SS, hold +2.5 ps at SS and +3.2 ps at FF, every mode (SIGNOFF PASS). Flat across both levels: setup +7.4 ps at SS, hold +3.2 ps at FF, no pin over its slew limit (`make flat-timing-check`) | L16, T19 |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | met: core 517.4 ps with 64.0 ps of skew, flat over all registers at SS; AXI 484.0 ps, skew 17.0 ps; lane and top register means 1.8 ps apart (`make clock-insertion-check`) | L16, T19 |
+| Idle standard-cell power at most 15% of full load | met: 11.5% (4.48 of 39.08 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L16, T19 |
+| Lane-0 scalar workload power at most 40% of full load | met: 22.6% (8.85 of 39.08 mW), same runs | L16, T19 |
+| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L16, T19 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.61% (VDD) and 0.66% (VSS) fed at the bumps, lane 0.294%; sum 0.94% at full load, 1.17% at 1.25 times on VSS (VDD 1.13%) (`make ir-sum-check`) | L16, T17 |
-| SLVT at most 28% of cells | 17.8% (23,917 of 134,377 cells), both final databases, the lane counted four times | L16, T17 |
+| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.61% (VDD) and 0.66% (VSS) fed at the bumps, lane 0.294%; sum 0.94% at full load, 1.18% at 1.25 times on VSS (VDD 1.13%) (`make ir-sum-check`) | L16, T19 |
+| SLVT at most 28% of cells | 18.5% (24,892 of 134,540 cells), both final databases, the lane counted four times | L16, T19 |
 | Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
 | A result reaches a dependent operand in at most 8 cycles | **missed**: 9 cycles for the low element with one pipe, 10 for a routed B operand | specification, known misses |
 | Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
-| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,954 (over the estimate) (sign-off) | L16, T17 |
-| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L16, T17 |
-| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L16, T17 |
+| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,954 (over the estimate) (sign-off) | L16, T19 |
+| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L16, T19 |
+| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L16, T19 |
 
 ## Status
 
@@ -74,61 +71,46 @@ Closed:
 - Constraints for `func`, `shift` and `capture` at both levels.
 - The flow from RTL to GDS and hand-off views at both levels (LEF, Liberty
   for SS, TT and FF each from a session of its own, netlist, SPEF, SDC), with
-  repeaters on top nets still longer than the wire limit after repair, a
-  repair stage on the extracted wires that swaps threshold-voltage flavours
-  in place (at the top also a slower flavour for a leaf buffer whose
-  registers still miss setup) and, at the top, a fast-corner stage for hold
-  between the two clocks. Both levels build from an empty build folder with
-  `make` (L16 in 1 h 57 min, T17 in 2 h 20 min).
+  repeaters on top nets still longer than the wire limit after repair,
+  buffers on direct scan links across skewed clock branches, a repair stage
+  on the extracted wires that swaps threshold-voltage flavours in place (at
+  the top also slower flavours for the leaf buffers of registers near a
+  setup miss, and faster ones where clock slew nears its limit) and, at the
+  top, a fast-corner stage for hold between the two clocks. Both levels
+  build from an empty build folder with `make` (L16 in 1 h 57 min, T18 in
+  1 h 55 min).
 - The lane: SIGNOFF PASS in run L16, 27 checks (lock, design, bench,
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners,
   parasitics, slack, clocks, electrical, sdc, constrained, exceptions), with
-  its figures recorded in `runs/signoff.csv`, all equal to those of L15.
-- The top's sign-off on T17, in full with DRC (`--record`): SIGNOFF FAIL
-  on `slack` and `clocks` only; the 27 other checks pass (lock, placement,
-  size, grid, structure, design, equiv, crossings, parasitics, electrical,
-  corners, bench, macros, power, routing, ir, lvs, coverage, exceptions,
-  constrained, sdc, gatesim, rtl, mutants, drc, levels, goals). Power is
-  68.4 mW, and no pin breaks the slew or capacitance limits of the top's
-  own cells. Its figures are recorded in `runs/signoff.csv`.
-- Scan shift through all 74 chains and the four-state reset check pass on
-  both final netlists of L16 and T17 (`make scan-shift-check`, `make
+  its figures recorded in `runs/signoff.csv`.
+- The top: SIGNOFF PASS in run T19, in full with DRC (`--record`), 29
+  checks (lock, placement, size, grid, structure, design, equiv, crossings,
+  macros, parasitics, electrical, slack, corners, coverage, bench, power,
+  routing, gatesim, ir, lvs, exceptions, clocks, constrained, sdc, rtl,
+  mutants, drc, levels, goals). Power is 68.5 mW. Its figures are recorded
+  in `runs/signoff.csv`.
+- The project's checks on L16 and T19: flat timing, flat clock insertion and
+  skew, power ratios, cell targets, IR sum, scan shift through all 74 chains
+  and the four-state reset check all pass (`make scan-shift-check`, `make
   reset-x-check` with `DFT_LANE_ODB` and `DFT_TOP_ODB` set to the final
-  databases).
-- Power ratios, cell targets and the IR sum pass on L16 and T17.
-- The project's own checks, each with a self-test that fails on spoiled
-  inputs: flat timing (setup, hold, and slew against the libraries'
-  limits), flat clock insertion and skew, power ratios from bench activity,
-  the IR sum and the cell targets. `make signoff` runs them after the
-  sign-off command.
+  databases). Each check has a self-test that fails on spoiled inputs, and
+  `make signoff` runs them after the sign-off command.
 
-Open (each in `signoff/pending` with its figure):
-- Top timing (T17), `slack`: setup -14.5 ps at SS in func and capture on 8
-  endpoints, from `iss_op_i[37]` into `inferred_clock_gate_80/ENA`. The
-  input path carries seven hold buffers from the global route stage's hold
-  repair, which the hold round of the repair on extracted wires swapped to
-  RVT (about 200 ps at SS): that round guards only the design's worst setup,
-  held at -22.4 ps in the stage by a lane-to-lane path, and not the setup
-  through the swapped cell. Hold -12.1 ps at FF in every mode on 6
-  endpoints, from `u_store_path.spare_q[196]` into the scan input of
-  `u_load_buffer.g_macro[2].u_sram.write_data_i[42]`: a direct scan
-  connection across 39 ps of clock skew, which a swap in place cannot mend.
-- Top clocks (T17), `clocks`: port-register skew 71.1 ps at SS against 58.8
-  ps, 48 of 988 port registers over, the latest
-  `u_sequencer.queue_op_q[163]` at 552.9 ps against a mean of 481.7 ps.
-- Flat timing (L16 and T17): setup -5.9 ps at SS in func and capture on 11
-  endpoints, from `load_vd[1]` into `u_lane3/u_pending.pending_q[6]`; hold
-  -13.4 ps at FF in func and -15.6 ps in capture and shift (127 endpoints,
-  the worst from `ld_data_i[115]` into the load buffer); one pin over its
-  slew limit, `u_lane1/hold2187/A` at 45.0 ps over, on `u_lane1/lw_mask_i[1]`,
-  which a NOR2x1 drives over 72 um. The lane's views set no slew limit on
-  lane inputs, so the top's repair does not see such edges.
-- Flat core clock skew (L16 and T17): 137.3 ps against 100 ps; the top's
-  registers span 480.7 to 592.1 ps.
-- The known misses in `doc/specification.rst`: chained operand latency with
-  one pipe and on the routed-B path, the routed-B rate (3.88 per cycle in the
-  bench), the top's size against its estimate.
+Open:
+- One `make signoff` run from a clean checkout at this flow, which the
+  specification asks for before the design counts as signed off. T19 was
+  not built in one piece (see `runs/sixth_pass.rst`).
+- The known misses in `doc/specification.rst` (the chained operand latency
+  stands in `signoff/pending`): chained operand latency with one pipe and
+  on the routed-B path, the routed-B rate (3.88 per cycle in the bench),
+  the top's size against its estimate.
+- Thin margins at the top: clock slew 59.4 ps at TT against 60 ps, hold
+  +2.5 ps at SS on a scan link, setup +9.7 ps on the store data enables
+  from `st_ready_i`, which one buffer fans out to 51 registers over the
+  north strip. The clock slew is that of one leaf of the load buffer's
+  write data registers, whose wire a swap in place barely changes; the tree
+  stage split no leaf of that net in T18, since the widest was under 60 um.
 - Mutant survivors, none seen at the ports: at the top, 16 (a bank read
   enable term that only differs while `test_mode` is high, when the gated
   read clock is already off) and 109 (the load buffer's term in the idle
@@ -139,15 +121,37 @@ Open (each in `signoff/pending` with its figure):
   costs only power).
 
 Weaknesses found and resolved or explained:
+- The top's tree stage trimmed only delay chains that start below a tree
+  buffer, while the tree builder nests chains below branching delay
+  buffers. In T17 whole gates of the sequencer sat up to 85 ps after the
+  top's mean, which failed port-register skew (71.1 ps against 58.8) and
+  flat skew (137.3 ps). The trim now takes nested chains at the top
+  (3e0da2d); T19 reads 34.8 ps and 64.0 ps.
+- The kit's Liberty gives its slew limit on input pins only and the lane's
+  views give none, so no repair at the top judged nets into the lanes (T17:
+  364 ps at `u_lane1/lw_mask_i[1]`). The top's implementation constraints
+  set the kit's 320 ps on every pin (3e0da2d).
+- The hold round of the repair on extracted wires guarded only the design's
+  worst setup, and in T17 it made seven buffers of one input path RVT
+  (-14.5 ps at sign-off). It now also guards the setup through each
+  swapped cell (3e0da2d).
+- Direct scan links across clock branches lost up to 33 ps of hold between
+  global route and extraction (T17: -12.1 ps at sign-off), where a swap in
+  place has nothing to slow. The global route stage now buffers such links
+  with under 35 ps of hold (3e0da2d; 177 buffers on 94 links in T18).
+- The flat timer read the top's input path from `st_ready_i` 3.9 ps worse
+  than the repair stage, and sign-off read clock slew at TT, which the flow
+  does not load (T18: -1.5 ps flat, 61.5 ps against 60). The repair stage
+  now slows the leaf buffers of registers under 10 ps of setup and speeds
+  those with clock pins over 65 ps at SS (7ab8151).
 - In T14 the global route stage's timing repair took the buffers out of a
   221 um net from the trunk into `u_lane3/op_valid_i`, and the flat check
   read 422.1 ps of slew and -2.9 ps of setup there, which the lane's view
   could not see. The stage now puts repeaters on such nets (9500dfc); in
   T17 the same connection got two and 78.7 ps of slew at the lane pin.
-- T14 cannot be built again from the checkout: its placement was made on
-  an earlier lane run's views. A build from the checkout gives T17, whose
-  placement and tree differ and which the repair settings tuned on T12 do
-  not close.
+- T14, which gave SIGNOFF PASS in an earlier pass, cannot be built again
+  from the checkout: its placement was made on an earlier lane run's views.
+  Its figures stand in `runs/fourth_pass.rst` as a record only.
 - Detailed routing in a fresh OpenROAD session after a buffer was inserted
   on the routed top started over on the whole design; the router is
   incremental only within the session of an earlier `detailed_route`.
@@ -217,6 +221,7 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L16 and top run T17, recorded in
-`runs/fifth_pass.rst`; the bench, coverage and mutant figures from the
-sign-off command's runs on the testbench of e058f8e.
+The figures above come from lane run L16 (`runs/fifth_pass.rst`) and top
+run T19 (`runs/sixth_pass.rst`), on the flow of 7ab8151; the bench,
+coverage and mutant figures from the sign-off command's runs on the
+testbench of e058f8e.
