@@ -181,6 +181,10 @@ lane's signed-off views:
 * LEF abstract with every signal pin on the north edge, power pins on M6 and
   routing blockage on M1 to M6. The top crosses a lane only on M7.
 * Liberty timing model from the signed-off lane, at the sign-off corners.
+  It sets no slew limit on the lane's pins, so the level that places the
+  lane must hold every net into a lane pin to the kit's 320 ps itself. The
+  top does this with a limit on the whole design in its implementation
+  constraints.
 * Gate-level netlist with the lane's 16 stitched scan chains.
 * GDS, merged into the top's.
 

@@ -111,6 +111,12 @@ Open:
   north strip. The clock slew is that of one leaf of the load buffer's
   write data registers, whose wire a swap in place barely changes; the tree
   stage split no leaf of that net in T18, since the widest was under 60 um.
+- The SDC among each level's hand-off views is the one the flow writes from
+  its own constraints, so it holds their implementation-only settings (at
+  the top, 100 ps more setup uncertainty on the lane clock pins; at both
+  levels, `scan_en` and `test_mode` left free). The constraints by mode that
+  sign-off reads are in `constraints/`, and they source the sign-off
+  command's helper for the port budgets.
 - Mutant survivors, none seen at the ports: at the top, 16 (a bank read
   enable term that only differs while `test_mode` is high, when the gated
   read clock is already off) and 109 (the load buffer's term in the idle
