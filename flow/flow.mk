@@ -117,7 +117,8 @@ $(FLOW_BUILD)/kelso_vfu/5_5_eco_clocks.odb: $(FLOW_BUILD)/kelso_vfu/5_4_eco.odb 
 
 # HAND-OFF VIEWS
 # LEF and a timing view for each corner, each written in a session of its
-# own, then the netlist, parasitics and constraints of the final database.
+# own, then the netlist and parasitics of the final database, and sign-off's
+# constraints for each mode with the port budgets resolved on it.
 # VIEW_SOURCE names an earlier stage for views ahead of routing.
 VIEW_SOURCE ?= 6_final
 define flow_views
@@ -127,15 +128,20 @@ $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(FLOW_
 	$$(call flow_stage,$(1),views,7_views_typical) VIEW_CORNER=typical VIEW_SOURCE=$(VIEW_SOURCE)
 	$$(call flow_stage,$(1),views,7_views_fast) VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE)
 
-$(FLOW_BUILD)/$(1)/views/$(1).v $(FLOW_BUILD)/$(1)/views/$(1).spef $(FLOW_BUILD)/$(1)/views/$(1).sdc &: $(FLOW_BUILD)/$(1)/6_final.odb
+$(FLOW_BUILD)/$(1)/views/$(1).v $(FLOW_BUILD)/$(1)/views/$(1).spef &: $(FLOW_BUILD)/$(1)/6_final.odb
 	mkdir -p $(FLOW_BUILD)/$(1)/views
 	cp $(FLOW_BUILD)/$(1)/6_final.v $(FLOW_BUILD)/$(1)/views/$(1).v
 	cp $(FLOW_BUILD)/$(1)/6_final.spef $(FLOW_BUILD)/$(1)/views/$(1).spef
-	cp $(FLOW_BUILD)/$(1)/6_final.sdc $(FLOW_BUILD)/$(1)/views/$(1).sdc
+
+$(FLOW_BUILD)/$(1)/views/$(1).func.sdc $(FLOW_BUILD)/$(1)/views/$(1).shift.sdc $(FLOW_BUILD)/$(1)/views/$(1).capture.sdc &: \
+    $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/views_sdc.tcl $(foreach mode,func shift capture,constraints/$(1).$(mode).sdc)
+	$$(call flow_stage,$(1),views_sdc,7_views_func_sdc) VIEW_MODE=func
+	$$(call flow_stage,$(1),views_sdc,7_views_shift_sdc) VIEW_MODE=shift
+	$$(call flow_stage,$(1),views_sdc,7_views_capture_sdc) VIEW_MODE=capture
 
 .PHONY: $(1)-views $(1)-handoff
 $(1)-views: $(FLOW_BUILD)/$(1)/views/$(1).lef
-$(1)-handoff: $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).v $(FLOW_BUILD)/$(1)/6_final.gds
+$(1)-handoff: $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).v $(FLOW_BUILD)/$(1)/views/$(1).func.sdc $(FLOW_BUILD)/$(1)/6_final.gds
 endef
 
 $(eval $(call flow_views,vfu_lane))

@@ -70,7 +70,8 @@ Closed:
   the lane's rules as built (`make model`, about 9 minutes, outside CI).
 - Constraints for `func`, `shift` and `capture` at both levels.
 - The flow from RTL to GDS and hand-off views at both levels (LEF, Liberty
-  for SS, TT and FF each from a session of its own, netlist, SPEF, SDC), with
+  for SS, TT and FF each from a session of its own, netlist, SPEF, and
+  sign-off's SDC for each mode with resolved port budgets), with
   repeaters on top nets still longer than the wire limit after repair,
   buffers on direct scan links across skewed clock branches, a repair stage
   on the extracted wires that swaps threshold-voltage flavours in place (at
@@ -111,12 +112,6 @@ Open:
   north strip. The clock slew is that of one leaf of the load buffer's
   write data registers, whose wire a swap in place barely changes; the tree
   stage split no leaf of that net in T18, since the widest was under 60 um.
-- The SDC among each level's hand-off views is the one the flow writes from
-  its own constraints, so it holds their implementation-only settings (at
-  the top, 100 ps more setup uncertainty on the lane clock pins; at both
-  levels, `scan_en` and `test_mode` left free). The constraints by mode that
-  sign-off reads are in `constraints/`, and they source the sign-off
-  command's helper for the port budgets.
 - Mutant survivors, none seen at the ports: at the top, 16 (a bank read
   enable term that only differs while `test_mode` is high, when the gated
   read clock is already off) and 109 (the load buffer's term in the idle
@@ -145,6 +140,13 @@ Weaknesses found and resolved or explained:
   global route and extraction (T17: -12.1 ps at sign-off), where a swap in
   place has nothing to slow. The global route stage now buffers such links
   with under 35 ps of hold (3e0da2d; 177 buffers on 94 links in T18).
+- Up to 4043733 the SDC among each level's hand-off views was the one the
+  flow writes from its own constraints, with their implementation-only
+  settings (at the top, 100 ps more setup uncertainty on the lane clock
+  pins; at both levels, `scan_en` and `test_mode` left free). The views now
+  hold sign-off's constraints for `func`, `shift` and `capture`, read on the
+  final database and written with each port budget resolved to its
+  reference register (`views/<level>.<mode>.sdc`).
 - The flat timer read the top's input path from `st_ready_i` 3.9 ps worse
   than the repair stage, and sign-off read clock slew at TT, which the flow
   does not load (T18: -1.5 ps flat, 61.5 ps against 60). The repair stage
