@@ -110,8 +110,9 @@ Open:
   +2.5 ps at SS on a scan link, setup +9.7 ps on the store data enables
   from `st_ready_i`, which one buffer fans out to 51 registers over the
   north strip. The clock slew is that of one leaf of the load buffer's
-  write data registers, whose wire a swap in place barely changes; the tree
-  stage split no leaf of that net in T18, since the widest was under 60 um.
+  write data registers, whose wire dominates: the swap of its buffer to
+  SLVT took it from 61.5 to 59.4 ps. The tree stage split no leaf of that
+  net in T18, since the widest was under 60 um.
 - Mutant survivors, none seen at the ports: at the top, 16 (a bank read
   enable term that only differs while `test_mode` is high, when the gated
   read clock is already off) and 109 (the load buffer's term in the idle
