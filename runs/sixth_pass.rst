@@ -1,10 +1,11 @@
 Sixth pass: the top's late gates, skewed scan links and lane input slew
 ======================================================================
 
-This record covers run T18 of the top, which follows T17 with four changes
-to the top's flow (3e0da2d). The RTL is unchanged (196da9f for the lane,
-ab837b6 for the top), and so is the lane: L16 stands, since none of the
-changes reaches it (see the last section).
+This record covers runs T18 and T19 of the top. T18 follows T17 with four
+changes to the top's flow (3e0da2d), and T19 repeats T18's repair on
+extracted wires with two more (7ab8151). The RTL is unchanged (196da9f for
+the lane, ab837b6 for the top), and so is the lane: L16 stands, since none
+of the changes reaches it (see the section on the lane).
 
 Causes read from T17
 --------------------
