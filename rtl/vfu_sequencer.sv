@@ -126,7 +126,7 @@ module vfu_sequencer
   logic [QUEUE_DEPTH-1:0]        push_here;
   logic [2:0]                    queue_count_next;
 
-  assign push = iss_valid_i && iss_ready_q;
+  assign push = iss_valid_i && iss_ready_o;
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
