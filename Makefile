@@ -29,6 +29,13 @@ mutants:
 model:
 	bash model/run.sh
 
+# FORMAL
+# The unit idle proof runs outside CI, with a self-test on a spoiled sequencer.
+.PHONY: formal
+formal:
+	sby -f --sequential --prefix build/formal/unit_idle formal/unit_idle.sby prove cover
+	scripts/unit_idle_selftest.sh
+
 # CI
 ci:
 	bash scripts/ci.sh

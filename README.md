@@ -68,6 +68,10 @@ Closed:
   in control logic.
 - Murphi models of the load-return messages and the sequencer pipeline, with
   the lane's rules as built (`make model`, about 9 minutes, outside CI).
+- A formal proof on the RTL that an idle sequencer and register path leave no
+  load return entry allocated, so the buffer term of the top's unit idle
+  signal, the mutant the top's check leaves, is redundant (`make formal`,
+  about 4 minutes, outside CI; `doc/formal.rst`).
 - Constraints for `func`, `shift` and `capture` at both levels.
 - The flow from RTL to GDS and hand-off views at both levels (LEF, Liberty
   for SS, TT and FF each from a session of its own, netlist, SPEF, and
@@ -196,7 +200,8 @@ Weaknesses found and resolved or explained:
 The flow needs the machine's tools: OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, and
 **`signoff`, the sign-off command, which the project requires and does not
-contain**. `make model` needs `rumur` (Debian package).
+contain**. `make model` needs `rumur` (Debian package), and `make formal`
+SymbiYosys with Yices.
 
 | Command | Result |
 |---|---|
@@ -205,6 +210,7 @@ contain**. `make model` needs `rumur` (Debian package).
 | `make signoff` | both levels to their hand-off views, the sign-off command on each, and every project check |
 | `make bench`, `make mutants` | the sign-off command's bench and mutant checks at both levels |
 | `make model` | both Murphi models |
+| `make formal` | the unit idle proof and its covers, with a self-test on a spoiled sequencer |
 | `make scan-shift-check`, `make reset-x-check` | scan shift and four-state reset simulations, with their self-tests |
 | `make flat-timing-check`, `make clock-insertion-check`, `make power-ratios-check`, `make ir-sum-check`, `make cell-targets-check` | the project's checks on the final databases (the power self-test is `make power-ratios-selftest`) |
 | `make ci` | the landing checks (see below) |
@@ -223,6 +229,7 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `tb/` | testbench and reference model |
 | `tests/cases/` | directed arithmetic cases |
 | `model/` | Murphi models and their run script |
+| `formal/` | formal checks on the RTL |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and the project's flow stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
