@@ -31,9 +31,11 @@ model:
 
 # FORMAL
 # The unit idle proof runs outside CI, with a self-test on a spoiled sequencer.
+# Each task stops at 40 minutes. The outer limit is there because sby, when it
+# runs one process at a time, can keep waiting after a task's time-out.
 .PHONY: formal
 formal:
-	sby -f --sequential --prefix build/formal/unit_idle formal/unit_idle.sby prove cover
+	timeout 5400 sby -f --sequential --prefix build/formal/unit_idle formal/unit_idle.sby prove cover
 	scripts/unit_idle_selftest.sh
 
 # CI

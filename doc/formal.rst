@@ -62,7 +62,7 @@ Results
      - Result
    * - ``prove``
      - ``smtbmc yices``, k-induction over 30 steps (15 core cycles)
-     - pass, about 3 minutes
+     - pass, in 3 to 4 minutes
    * - ``cover``
      - ``smtbmc yices``, 60 steps
      - all seven covers reached by step 27, among them a load that completes

@@ -18,7 +18,7 @@ if cmp -s rtl/vfu_sequencer.sv "$work/rtl/vfu_sequencer.sv"; then
 fi
 
 set +e
-(cd "$work" && sby -f formal/unit_idle.sby -d check prove) > "$work/check.log" 2>&1
+(cd "$work" && timeout 2700 sby -f formal/unit_idle.sby -d check prove) > "$work/check.log" 2>&1
 status=$?
 set -e
 

@@ -71,7 +71,7 @@ Closed:
 - A formal proof on the RTL that an idle sequencer and register path leave no
   load return entry allocated, so the buffer term of the top's unit idle
   signal, the mutant the top's check leaves, is redundant (`make formal`,
-  about 4 minutes, outside CI; `doc/formal.rst`).
+  about 5 minutes, outside CI; `doc/formal.rst`).
 - Constraints for `func`, `shift` and `capture` at both levels.
 - The flow from RTL to GDS and hand-off views at both levels (LEF, Liberty
   for SS, TT and FF each from a session of its own, netlist, SPEF, and
