@@ -117,14 +117,19 @@ Open:
   write data registers, whose wire dominates: the swap of its buffer to
   SLVT took it from 61.5 to 59.4 ps. The tree stage split no leaf of that
   net in T18, since the widest was under 60 um.
-- Mutant survivors, none seen at the ports: at the top, 16 (a bank read
-  enable term that only differs while `test_mode` is high, when the gated
-  read clock is already off) and 109 (the load buffer's term in the idle
-  flag, which is never the only non-idle term: an allocated entry always has
-  its load in the issue queue or the in-flight table; bounded proof of 60
-  steps, no full proof); at the lane, 27 (the lane reset pipeline's
-  `active_o` stuck at 1, which holds the lane's gates open in operation and
-  costs only power).
+- Mutant survivors, none seen at the ports: at the top, 16 (a bank read enable
+  term that only differs while `test_mode` is high, when the gated read
+  clock is already off) and 109 (the load buffer's term in the idle flag,
+  which is never the only non-idle term: an allocated entry always has its
+  load in the issue queue or the in-flight table, which `make formal` proves
+  by k-induction on the RTL, so no test can catch it); at the lane, 27 (the
+  lane reset pipeline's `active_o` stuck at 1, which holds the lane's gates
+  open in operation and costs only power). A bench check that counted the
+  output edges of all 58 clock gates while idle caught 27 (768 edges in the
+  `axi` run, lane 30 of 30) and saw no gate edge while idle in any of the
+  twelve unmutated runs, but it has to watch the gate cells from inside the
+  design, which the sign-off command's design check refuses
+  (`bench/inside`), so it was not kept.
 
 Weaknesses found and resolved or explained:
 - The top's tree stage trimmed only delay chains that start below a tree
