@@ -924,6 +924,17 @@ package vfu_testbench_pkg;
       end
     endfunction
 
+    // ISSUE PORT AT AN AXI4-LITE RESET
+    // Counts the operations offered in the first core cycle of aa + 1, right after a cycle with iss_ready_o
+    // high. That cycle begins at the core edge of the AXI edge that first samples s_axi_aresetn low.
+    int axi_reset_waiting_operations = 0;
+    logic previous_iss_ready = 1'b0;
+
+    function void axi_reset_issue_monitor();
+      if (cycle == 2 * axi_reset_low_edge + 1 && iss_valid_i && previous_iss_ready) axi_reset_waiting_operations++;
+      previous_iss_ready = sampled_iss_ready;
+    endfunction
+
     function void core_reset_begin();
       foreach (outstanding[tag]) begin
         operation_t op;
@@ -959,6 +970,7 @@ package vfu_testbench_pkg;
                  sampled_cpl_tag, axi_edge);
       end
       process_write_records();
+      axi_reset_issue_monitor();
 
       if (iss_valid_i && sampled_iss_ready) issue_accepted();
       if (ld_valid_i && sampled_ld_ready) beat_taken();
@@ -2760,6 +2772,89 @@ package vfu_testbench_pkg;
       check_counters("work issued as core_rst_n is released");
     endtask
 
+    // An operation offered in the first core cycle of the AXI4-Lite reset pipeline finds iss_ready_o low and
+    // waits at the port until the first core cycle of a0 + 3, where it transfers once. Each trial starts four
+    // back-to-back operations in another core cycle, from core cycle -3 of aa + 1 (the second of aa - 1) to
+    // core cycle 2 (the first of aa + 2), so that each of the four is in turn the one waiting in core cycle 0.
+    // s_axi_aresetn is low in one or two axi_clk cycles.
+    task axi_reset_issue_stream();
+      int trials;
+      int first_cycle;
+      int low_edge;
+      int ready_edge;
+      int waiting_before;
+      int errors_before;
+      logic fmt;
+
+      trials = 0;
+      for (int offset = -3; offset <= 2; offset++) begin
+        for (int length = 1; length <= 2; length++) begin
+          fmt = 1'(trials % 2);
+          trials++;
+          errors_before = errors;
+          wait_cycles(2);
+          if (cycle % 2 == 1) next_core_tick();
+
+          // reset and stream
+          // AXI edges fall on even core edges. The request is raised after an odd core edge, so the AXI edge
+          // one core cycle later drives s_axi_aresetn low and the next one samples it.
+          first_cycle = cycle + 6;
+          low_edge = first_cycle / 2;
+          ready_edge = 2 * (low_edge + length) + 4;
+          waiting_before = axi_reset_waiting_operations;
+          while (cycle <= ready_edge) begin
+            if (cycle == first_cycle - 3) axi_reset_request = 1'b1;
+            if (cycle == first_cycle - 3 + 2 * length) axi_reset_request = 1'b0;
+            if (cycle == first_cycle + offset - 1) begin
+              push_op(make_arith(OPCODE_VMADD, fmt, 20, 0, 1, 2, 64));
+              push_store(3, 64);
+              push_load(21, 64, 0, random_vector(fmt), ORDER_IN_ORDER, 2);
+              push_op(make_arith(OPCODE_VMUL, fmt, 22, 4, 5, 0, 64));
+            end
+            next_core_tick();
+
+            if (cycle == first_cycle && !check(sampled_iss_ready)) begin
+              report($sformatf("AXI reset trial %0d: iss_ready_o low in the core cycle before the AXI4-Lite reset pipeline",
+                               trials));
+            end
+            if (cycle > first_cycle && cycle <= ready_edge && !check(!sampled_iss_ready)) begin
+              report($sformatf("AXI reset trial %0d: iss_ready_o high in core cycle %0d of the AXI4-Lite reset pipeline",
+                               trials, cycle - 1 - first_cycle));
+            end
+          end
+
+          // transfer in the first core cycle of a0 + 3
+          if (!check(axi_reset_low_edge == low_edge && axi_reset_release_edge == low_edge + length)) begin
+            report($sformatf("AXI reset trial %0d: s_axi_aresetn sampled low at AXI edge %0d and high at %0d, expected %0d and %0d",
+                             trials, axi_reset_low_edge, axi_reset_release_edge, low_edge, low_edge + length));
+          end
+          if (!check(sampled_iss_ready && last_issue_edge == cycle)) begin
+            report($sformatf("AXI reset trial %0d: iss_ready_o %0d in the first core cycle of a0 + 3, waiting operation taken at edge %0d, expected %0d",
+                             trials, sampled_iss_ready, last_issue_edge, cycle));
+          end
+          if (!check(axi_reset_waiting_operations - waiting_before == (offset <= 0 ? 1 : 0))) begin
+            report($sformatf("AXI reset trial %0d: %0d operations offered in the first core cycle of the pipeline, expected %0d",
+                             trials, axi_reset_waiting_operations - waiting_before, offset <= 0 ? 1 : 0));
+          end
+
+          // The second completion of an operation taken twice comes after the scoreboard has gone quiet, so
+          // each trial waits 64 cycles more. A failed trial ends the run, because such an operation leaves the
+          // scoreboard out of step with the unit for the trials that follow.
+          wait_quiet();
+          wait_cycles(64);
+          if (errors != errors_before) begin
+            $display("AXI reset trial %0d failed: stream offered from core cycle %0d of aa + 1, s_axi_aresetn low in %0d axi_clk cycles, %0d checks failed",
+                     trials, offset, length, errors - errors_before);
+            finish_run();
+          end
+        end
+      end
+      check_counters("after s_axi_aresetn against waiting operations");
+      $display("AXI reset trials: %0d, operations waiting in the first core cycle of aa + 1: %0d", trials,
+               axi_reset_waiting_operations);
+      $display("FIGURE axi_reset_waiting_operations %0d", axi_reset_waiting_operations);
+    endtask
+
     task test_resets();
       logic [2047:0] memory;
       logic [3:0] tag;
@@ -2882,6 +2977,8 @@ package vfu_testbench_pkg;
       expect_read(ADDRESS_ROUND, 32'd0, 32'hFFFF_FFFF, "ROUND after s_axi_aresetn");
       expect_read(ADDRESS_EXC_ENABLE, 32'd0, 32'hFFFF_FFFF, "EXC_ENABLE after s_axi_aresetn");
       check_counters("after s_axi_aresetn mid-load");
+
+      axi_reset_issue_stream();
 
       // AXI4-Lite reset in the middle of arithmetic and of a store
       configure(ADDRESS_ROUND, 32'd2);
