@@ -213,6 +213,32 @@ puts "CTS: $removed delay buffers removed ahead of the macros' gates"
 lassign [$clock_port getFirstPinLocation] found port_x port_y
 set port_x [expr {double($port_x) / $dbu}]
 set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+
+# ROOT REPEATERS
+# The tree builder's clock net repair can put a repeater between the port
+# and the tree's root buffer. The delay chain below the trunk drives the
+# root from the port, so such a repeater only adds a stage ahead of every
+# top register (26 ps in run T20, whose top registers then sat 12.6 ps
+# after the lanes' with one delay buffer, the fewest the chain can have).
+set repeaters 0
+while { 1 } {
+  set found {}
+  foreach iterm [input_loads $port_net] {
+    set inst [$iterm getInst]
+    if { [string match wire* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] == 0 } {
+    break
+  }
+  foreach inst $found {
+    bypass_buffer $inst
+    incr repeaters
+  }
+}
+puts "CTS: $repeaters clock net repeaters taken off the port"
+
 set roots [input_loads $port_net]
 set trunk [new_buffer BUFx16f_ASAP7_75t_L clock_trunk_root $port_net $port_x [expr {$core_top - 2.0}]]
 set trunk_net [[$trunk findITerm Y] getNet]
@@ -259,6 +285,48 @@ proc lane_pin_arrival {} {
   }
   return [expr {$total / [llength $::lane_pins]}]
 }
+
+# LATE BRANCHES
+# Registers below the deepest gate levels and the longest branch wires can
+# still arrive well after the others: in run T20 the store data registers,
+# below three gates and 113 um branch wires, came up to 64 ps after the
+# top's mean, against 58.8 ps of port register skew at sign-off. A tree
+# buffer goes to SLVT where its registers' mean arrival is more than 25 ps
+# after the top's mean, and a leaf buffer where one of its registers is
+# more than 35 ps after it. The margins leave room for the routed tree
+# (T18's latest top register moved 7.2 ps between this stage and the final
+# database).
+proc register_arrivals { insts } {
+  return [lmap inst $insts {expr {[$inst findITerm CLK] eq "NULL" ? [continue] : [pin_arrival $inst CLK]}}]
+}
+
+estimate_parasitics -placement
+set registers [top_registers core_clk]
+set arrivals [register_arrivals $registers]
+set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set late {}
+foreach inst [insts_named clkbuf_*] {
+  if { ![regexp {^BUF\w+_ASAP7_75t_L$} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set below [register_arrivals [lindex [tree_below [[$inst findITerm Y] getNet]] 0]]
+  if { [llength $below] == 0 } {
+    continue
+  }
+  set below_mean [expr {[::tcl::mathop::+ {*}$below] / [llength $below]}]
+  if { $below_mean > $mean + 25.0 ||
+       ([string match clkbuf_leaf_* [$inst getName]] && [tcl::mathfunc::max {*}$below] > $mean + 35.0) } {
+    lappend late $inst
+  }
+}
+foreach inst $late {
+  regexp {^(BUF\w+_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem
+  $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+}
+estimate_parasitics -placement
+puts [format "CTS: %d tree buffers to SLVT, latest top register %.1f ps, now %.1f ps, mean %.1f ps" \
+  [llength $late] $latest [tcl::mathfunc::max {*}[register_arrivals $registers]] $mean]
 
 # The first delay buffer takes the tree's roots off the port.
 set chain_x $port_x
