@@ -111,6 +111,51 @@ proc leaf_sinks { net } {
   return [list $sinks $repeaters]
 }
 
+# The leaf buffers of a reclustered net hang from a binary tree of new
+# branch buffers, each at the centre of the leaves below it, with at most
+# four leaves on a branch net.
+proc branch_tree { net leaves name } {
+  if { [llength $leaves] <= 4 } {
+    foreach leaf $leaves {
+      set input [[lindex $leaf 0] findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    return 0
+  }
+  set added 0
+  foreach half [bisect_sinks $leaves 2] {
+    lassign [sink_centre $half] x y
+    set buffer [new_buffer BUFx12f_ASAP7_75t_L ${name}_$::branch_count $net $x $y]
+    incr ::branch_count
+    incr added
+    incr added [branch_tree [[$buffer findITerm Y] getNet] $half $name]
+  }
+  return $added
+}
+
+proc remove_unloaded_buffers { insts } {
+  set removed 0
+  set again 1
+  while { $again } {
+    set again 0
+    set kept {}
+    foreach inst $insts {
+      set output [[$inst findITerm Y] getNet]
+      if { [llength [input_loads $output]] == 0 } {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set again 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set insts $kept
+  }
+  return $removed
+}
+
 proc recluster_leaves { limit } {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -174,12 +219,41 @@ proc recluster_leaves { limit } {
       lassign [sink_centre $group] x y
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     }
-    puts [format "CTS: %s, %d registers on %d leaves, widest leaf %.1f um, now %.1f um" \
-      $root [llength $sinks] [llength $buffers] $before $after]
+
+    # The branch buffers above kept their places, so a far leaf hung on up
+    # to 119 um of branch wire with eight others (run T21: 81 ps and 243 ps
+    # of slew at the leaf's input after global route). The branches are
+    # built again from the net's root buffer.
+    set top [$block findInst clkbuf_0_$root]
+    set branches 0
+    if { $top ne "NULL" } {
+      set old_branches {}
+      foreach buffer $buffers {
+        set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+        while { $driver ne "NULL" && [$driver getInst] ne $top
+                && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+          set parent [$driver getInst]
+          if { [lsearch -exact $old_branches $parent] < 0 } {
+            lappend old_branches $parent
+          }
+          set driver [[[$parent findITerm A] getNet] getFirstOutput]
+        }
+      }
+      set leaf_places {}
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] x y
+        lappend leaf_places [list $buffer [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      }
+      set branches [branch_tree [[$top findITerm Y] getNet] $leaf_places clkbuf_branch_$root]
+      incr branches -[remove_unloaded_buffers $old_branches]
+    }
+    puts [format "CTS: %s, %d registers on %d leaves, widest leaf %.1f um, now %.1f um, %+d branch buffers" \
+      $root [llength $sinks] [llength $buffers] $before $after $branches]
   }
   puts "CTS: $removed repeaters taken off the leaves"
 }
 
+set ::branch_count 0
 recluster_leaves [expr {1.5 * $::env(CTS_CLUSTER_DIAMETER)}]
 
 # TREE TRIM
