@@ -1,5 +1,6 @@
 name,figure,value
 kelso_vfu,bench_axi_output_changes_checked,463
+kelso_vfu,bench_axi_reset_waiting_operations,8
 kelso_vfu,bench_chained_dispatch_interval_fmt0,16
 kelso_vfu,bench_chained_dispatch_interval_fmt1,16
 kelso_vfu,bench_checks,16721
@@ -30,6 +31,7 @@ kelso_vfu,synth_cells,19896
 kelso_vfu,timed_endpoints,22871
 kelso_vfu,wire_length_um,292611
 vfu_lane,bench_axi_output_changes_checked,463
+vfu_lane,bench_axi_reset_waiting_operations,8
 vfu_lane,bench_chained_dispatch_interval_fmt0,16
 vfu_lane,bench_chained_dispatch_interval_fmt1,16
 vfu_lane,bench_checks,16721
