@@ -372,6 +372,45 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0 from the router, 0 at sign-off
      - 35,631
+   * - L17
+     - ``vfu_lane``
+     - 196da9f, flow of 8f50bbe, in a clean checkout with an empty build
+       folder
+     - ``make signoff`` from RTL to GDS and views (1 h 33 min, detailed
+       routing 66 min on eight threads); every database, the LEF, the
+       timing views and the netlist byte for byte those of L16 (see
+       ``seventh_pass.rst``)
+     - +16.4
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 4,504
+   * - T20
+     - ``kelso_vfu``
+     - 143839f, flow of ee8d63c, on the views of L17
+     - the same ``make signoff`` again from synthesis, stopped at global
+       route: top registers up to 556.6 ps at the tree stage (see
+       ``seventh_pass.rst``)
+     - +3.7 (tree repair)
+     - 0
+     - -52.7 (before the hold repair)
+     - not routed
+     - not routed
+     - not read
+   * - T21
+     - ``kelso_vfu``
+     - 143839f, flow of e0b244c, on the views of L17
+     - the same ``make signoff`` again from the tree stage to GDS and views
+       (detailed routing 1 h 18 min on fourteen threads), full sign-off
+       run, SIGNOFF FAIL on slack, clocks (port register skew 73.3 ps),
+       levels and record (see ``seventh_pass.rst``)
+     - -29.7
+     - -592.9
+     - +15.9 (SS), +4.5 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 35,738
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
@@ -379,13 +418,15 @@ sign-off run of L7), ``first_pass.rst`` (runs L8 and T8 and the trials of
 the top's tree), ``second_pass.rst`` (run L9, and T8 from routing to
 sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
 ``fourth_pass.rst`` (runs L13 to L15 and T11 to T14), ``fifth_pass.rst``
-(runs T15 to T17 and L16), ``sixth_pass.rst`` (runs T18 and T19). The
+(runs T15 to T17 and L16), ``sixth_pass.rst`` (runs T18 and T19),
+``seventh_pass.rst`` (runs L17, T20 and T21). The
 pictures in
 ``pictures/`` show the placed top of run T9 (T11 to T14 start from that
-placement), the routed top of T19 and the routed lane of L12, drawn by
+placement), the routed top of T21 and the routed lane of L12, drawn by
 ``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
 lane's threshold-voltage flavours, so its layout is that of L12, and the
 picture drawn from L16's final database is the same file byte for byte.
-The placed lane is that of L8. The routed tops of T13 and T17 are in the
-history of ``pictures/kelso_vfu_routed.png``; T19 swaps cells in place on
-T18's layout, and its picture is T18's byte for byte.
+The placed lane is that of L8. The routed tops of T13, T17 and T19 are in
+the history of ``pictures/kelso_vfu_routed.png``; T19 swaps cells in place
+on T18's layout, and its picture is T18's byte for byte. L17's databases
+are L16's, so the lane's picture stands.

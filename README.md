@@ -8,53 +8,65 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T19](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T21](runs/pictures/kelso_vfu_routed.png)
 
-Both levels give SIGNOFF PASS, and every project check passes on their
-final databases:
+The design is **not signed off**. One `make signoff` run was made from a
+clean checkout in this pass (`runs/seventh_pass.rst`):
 
-- The lane, run L16, built from an empty build folder with `make
-  vfu_lane-handoff` at 9500dfc.
-- The top, run T19, on L16's views: run T18 (`make kelso_vfu-handoff` at
-  3e0da2d, from synthesis to GDS), then T18's routed database from the
-  repair stage on with the flow of 7ab8151.
+- The lane, run L17, gives SIGNOFF PASS. Its databases and views are byte
+  for byte those of L16. At 165d342 the sign-off command passes all 28 of
+  its checks on them; in the make run itself it failed only its record
+  check, on a bench figure that was not yet in `runs/signoff.csv`.
+- The top, run T21, is the RTL with the issue port fix of 143839f on the
+  flow of e0b244c. It fails sign-off on setup (-29.7 ps from `st_ready_i`
+  into the store data registers) and on port register skew (73.3 ps
+  against 58.8 ps). Both come from the store data registers' clock, which
+  hung on long branch wires. The tree stage now builds those branches
+  again (71851ff), which has been judged through global route only.
+- T19, the top's RTL before that fix, gave SIGNOFF PASS in the sixth pass.
+  The table below gives T21's figures, with T19's beside them where they
+  decide a target.
 
-The design is still **not signed off** as the specification defines it.
-One `make signoff` run from a clean checkout has not been made at this
-flow (it takes about five hours), and one target of the specification, the
-chained operand latency, is a known miss of the design.
+One target of the specification, the chained operand latency, is also a
+known miss of the design.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.rst` that made them. Lane run L16 and top
-run T19 are the RTL of 196da9f (lane) and ab837b6 (top); L16 is on the flow
-of 9500dfc and T19 on that of 7ab8151, whose changes the lane does not take.
-Sign-off figures are the sign-off command's; the others come from the
-project's scripts on both final databases.
+Figures name the run in `runs/runs.rst` that made them. L17 is the lane
+(RTL of 196da9f), built by the clean `make signoff` and identical to L16.
+T21 is the current top (RTL of 143839f, flow of e0b244c), built in the same
+run on L17's views. T19 is the top's RTL before the issue port fix
+(ab837b6, flow of 7ab8151), the last top that signed off. Sign-off figures
+are the sign-off command's; the others come from the project's scripts on
+both final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | met. Lane: setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top on the lane's views: setup +9.7 ps at SS, hold +2.5 ps at SS and +3.2 ps at FF, every mode (SIGNOFF PASS). Flat across both levels: setup +7.4 ps at SS, hold +3.2 ps at FF, no pin over its slew limit (`make flat-timing-check`) | L16, T19 |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | met: core 517.4 ps with 64.0 ps of skew, flat over all registers at SS; AXI 484.0 ps, skew 17.0 ps; lane and top register means 1.8 ps apart (`make clock-insertion-check`) | L16, T19 |
-| Idle standard-cell power at most 15% of full load | met: 11.5% (4.48 of 39.08 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L16, T19 |
-| Lane-0 scalar workload power at most 40% of full load | met: 22.6% (8.85 of 39.08 mW), same runs | L16, T19 |
-| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L16, T19 |
+| Timing closed in every mode, SS with OCV, hold at FF | Lane: met, setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T21: **missed**, setup -29.7 ps at SS in func and capture (42 endpoints from `st_ready_i`), hold +15.9 ps at SS and +4.5 ps at FF. Flat across L17 and T21: **missed**, setup -22.9 ps at SS, hold -2.0 ps at FF (`make flat-timing-check`). T19 met all three (setup +9.7 ps, flat +7.4 ps) | L17, T21 (T19) |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | T21: core 571.5 ps, **skew 123.6 ps missed**, flat over all registers at SS; AXI 499.0 ps, skew 17.3 ps; means 10.5 ps apart (`make clock-insertion-check`). Port register skew at sign-off **73.3 ps against 58.8 ps**. T19: core 517.4 ps with 64.0 ps of skew | L17, T21 (T19) |
+| Idle standard-cell power at most 15% of full load | met: 12.0% (4.76 of 39.53 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`); T19 11.5% | L17, T21 |
+| Lane-0 scalar workload power at most 40% of full load | met: 23.1% (9.12 of 39.53 mW), same runs; T19 22.6% | L17, T21 |
+| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L17, T21 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.61% (VDD) and 0.66% (VSS) fed at the bumps, lane 0.294%; sum 0.94% at full load, 1.18% at 1.25 times on VSS (VDD 1.13%) (`make ir-sum-check`) | L16, T19 |
-| SLVT at most 28% of cells | 18.5% (24,892 of 134,540 cells), both final databases, the lane counted four times | L16, T19 |
+| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.64% (VDD) and 0.67% (VSS) fed at the bumps, lane 0.294%; sum 0.95% at full load, 1.18% at 1.25 times on VSS (VDD 1.16%) (`make ir-sum-check`) | L17, T21 |
+| SLVT at most 28% of cells | 21.0% (28,540 of 136,114 cells), both final databases, the lane counted four times; T19 18.5% | L17, T21 |
 | Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
 | A result reaches a dependent operand in at most 8 cycles | **missed**: 9 cycles for the low element with one pipe, 10 for a routed B operand | specification, known misses |
 | Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
-| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,954 (over the estimate) (sign-off) | L16, T19 |
-| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L16, T19 |
-| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L16, T19 |
+| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,903 (over the estimate) (sign-off) | L17, T21 |
+| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L17, T21 |
+| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L17, T21 |
 
 ## Status
 
 RTL freeze is declared. The top outline is fixed at 308.88 x 169.02 um (die
 area 52,207 um2, 1.83:1) with the four lanes in a row and channels of 10
 um. A later RTL change needs a reason from a report, a review or a failing
-test. No RTL has changed since the freeze.
+test. One RTL change has been made since the freeze (143839f): the issue
+queue took an operation in the first core cycle of an AXI4-Lite reset,
+while `iss_ready_o` was already low. A cover trace of the formal check
+below found it; the resets run now has trials that fail without the fix
+(ee8d63c, `runs/seventh_pass.rst`). The lane's RTL is unchanged.
 
 Closed:
 - Specification, interface, integration notes and the review table (`doc/`).
@@ -84,39 +96,39 @@ Closed:
   top, a fast-corner stage for hold between the two clocks. Both levels
   build from an empty build folder with `make` (L16 in 1 h 57 min, T18 in
   1 h 55 min).
-- The lane: SIGNOFF PASS in run L16, 27 checks (lock, design, bench,
+- The lane: SIGNOFF PASS at 165d342, 28 checks (lock, design, bench,
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners,
-  parasitics, slack, clocks, electrical, sdc, constrained, exceptions), with
-  its figures recorded in `runs/signoff.csv`.
-- The top: SIGNOFF PASS in run T19, in full with DRC (`--record`), 29
-  checks (lock, placement, size, grid, structure, design, equiv, crossings,
-  macros, parasitics, electrical, slack, corners, coverage, bench, power,
-  routing, gatesim, ir, lvs, exceptions, clocks, constrained, sdc, rtl,
-  mutants, drc, levels, goals). Power is 68.5 mW. Its figures are recorded
-  in `runs/signoff.csv`.
-- The project's checks on L16 and T19: flat timing, flat clock insertion and
-  skew, power ratios, cell targets, IR sum, scan shift through all 74 chains
-  and the four-state reset check all pass (`make scan-shift-check`, `make
-  reset-x-check` with `DFT_LANE_ODB` and `DFT_TOP_ODB` set to the final
-  databases). Each check has a self-test that fails on spoiled inputs, and
-  `make signoff` runs them after the sign-off command.
+  parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+  record), on L16's databases, which the clean `make signoff` of this pass
+  rebuilt byte for byte (L17). Its figures are in `runs/signoff.csv`.
+- The top's RTL before the issue port fix: SIGNOFF PASS in run T19, 29
+  checks, and every project check passed on L16 and T19
+  (`runs/sixth_pass.rst`).
+- The project's checks (flat timing, flat clock insertion and skew, power
+  ratios, cell targets, IR sum, scan shift through every chain and the
+  four-state reset check) each have a self-test that fails on spoiled
+  inputs, and `make signoff` runs them after the sign-off command.
+- One `make signoff` from a clean checkout (this pass): the lane to GDS
+  and views, the top three times as the RTL and the tree stage changed
+  (T20 stopped at global route, T21 to GDS), the sign-off command on both
+  and every project check, with the results in `runs/seventh_pass.rst`.
 
 Open:
-- One `make signoff` run from a clean checkout at this flow, which the
-  specification asks for before the design counts as signed off. T19 was
-  not built in one piece (see `runs/sixth_pass.rst`).
+- The top on the current RTL does not sign off. T21 misses setup (-29.7 ps)
+  and port register skew (73.3 ps against 58.8 ps) at sign-off, and flat
+  setup (-22.9 ps), flat hold (-2.0 ps at FF) and flat core clock skew
+  (123.6 ps against 100 ps); each stands in `signoff/pending`. All but the
+  flat hold miss (`u_lane0/lx_elem_o[1]` into the sequencer) come from the
+  store data registers' clock. The tree stage of 71851ff builds
+  their branches again and was judged through global route only; the next
+  `make signoff` from a clean checkout runs it.
+- The top's figures in `runs/signoff.csv` are T19's, so the top's record
+  check fails until a top that signs off is recorded.
 - The known misses in `doc/specification.rst` (the chained operand latency
   stands in `signoff/pending`): chained operand latency with one pipe and
   on the routed-B path, the routed-B rate (3.88 per cycle in the bench),
   the top's size against its estimate.
-- Thin margins at the top: clock slew 59.4 ps at TT against 60 ps, hold
-  +2.5 ps at SS on a scan link, setup +9.7 ps on the store data enables
-  from `st_ready_i`, which one buffer fans out to 51 registers over the
-  north strip. The clock slew is that of one leaf of the load buffer's
-  write data registers, whose wire dominates: the swap of its buffer to
-  SLVT took it from 61.5 to 59.4 ps. The tree stage split no leaf of that
-  net in T18, since the widest was under 60 um.
 - Mutant survivors, none seen at the ports: at the top, 16 (a bank read enable
   term that only differs while `test_mode` is high, when the gated read
   clock is already off) and 109 (the load buffer's term in the idle flag,
@@ -132,6 +144,19 @@ Open:
   (`bench/inside`), so it was not kept.
 
 Weaknesses found and resolved or explained:
+- The issue queue pushed on `iss_valid_i` and its ready register, while
+  `iss_ready_o` also falls in the first core cycle of an AXI4-Lite reset,
+  so an operation offered in that cycle was taken twice. No bench run
+  offered one there. Fixed in 143839f; the resets run's AXI reset trials
+  fail without it (ee8d63c).
+- The tree builder's clock net repair put a repeater between the port and
+  the top's tree root in T20, one more stage ahead of every top register
+  (26 ps), and the store data registers came up to 64 ps after the top's
+  mean at the tree stage. The tree stage takes such repeaters out and sends
+  late branches to SLVT (e0b244c). In T21 the same registers still sat up
+  to 120 ps after the mean at global route, on branch nets that spread
+  eight leaves over 150 um; the stage now builds those branches again as a
+  binary tree (71851ff), judged through global route only.
 - The top's tree stage trimmed only delay chains that start below a tree
   buffer, while the tree builder nests chains below branching delay
   buffers. In T17 whole gates of the sequencer sat up to 85 ps after the
@@ -242,7 +267,9 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L16 (`runs/fifth_pass.rst`) and top
-run T19 (`runs/sixth_pass.rst`), on the flow of 7ab8151; the bench,
-coverage and mutant figures from the sign-off command's runs on the
-testbench of e058f8e.
+The figures above come from lane run L17 and top run T21
+(`runs/seventh_pass.rst`), made by `make signoff` in one checkout at
+e0b244c, with T19's (`runs/sixth_pass.rst`) where named; the bench,
+coverage and mutant figures from the sign-off command's runs in that make
+run, on the testbench of ee8d63c. The lane's SIGNOFF PASS is from 165d342
+on the same databases.
