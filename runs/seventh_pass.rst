@@ -222,3 +222,59 @@ latest) is T18's (43.0 ps), but every top register sits about 18 ps later
 than in T18: the store path's extra level raised the trim's target, and
 the register delay chain is already at its one buffer. No run has been
 routed with this stage yet.
+
+The project's checks on L17 and T21, as the same make run ran them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T19
+     - T21
+   * - flat timing
+     - pass: setup +7.4 ps, hold +3.2 ps
+     - FAIL: setup -22.9 ps at SS in func and -21.2 ps in capture (29
+       endpoints, ``st_ready_i`` into ``st_data_o[173]``); hold -2.0 ps at
+       FF in every mode (3 endpoints, ``u_lane0/lx_elem_o[1]`` into
+       ``u_sequencer.lx_elem_q[1]``); no pin over its slew limit
+   * - clock insertion
+     - pass: core 517.4 ps, skew 64.0 ps
+     - FAIL: core 571.5 ps, skew 123.6 ps (top registers 448.0 to 571.5
+       ps, lanes 460.3 to 509.3 ps); AXI 499.0 ps, skew 17.3 ps; means 10.5
+       ps apart
+   * - power ratios
+     - pass: 11.5%, 22.6%
+     - pass: idle 12.0% (4.763 of 39.532 mW), scalar 23.1% (9.116 mW)
+   * - cell targets
+     - pass: 99.0% gated, SLVT 18.5%
+     - pass: 99.0% gated (14,632 of 14,780), SLVT 21.0% (28,540 of
+       136,114 cells)
+   * - IR sum at 1.25 times full load
+     - pass: 1.13% (VDD), 1.18% (VSS)
+     - pass: 1.16% (VDD), 1.18% (VSS)
+   * - scan shift, four-state reset
+     - pass
+     - pass: all 74 chains give their pattern back; no control output
+       unknown after reset
+
+The make run ended with ``sign-off steps failed: 4`` (the lane's sign-off
+on its record, the top's sign-off, flat timing and clock insertion). From
+the first start to that end took 5 h 26 min, with a 10 minute stop before
+T21; T21's build from the tree stage to its views took 2 h 1 min and the
+sign-off steps 1 h 12 min.
+
+What is open or was not run
+---------------------------
+
+- The top on the current RTL does not sign off. Its misses stand in
+  ``signoff/pending``: setup, port register skew, flat setup and flat core
+  skew from the store data registers' clock, flat hold on the lanes'
+  exception summary into the sequencer (-2.0 ps), and the top's record.
+- The branch tree of 71851ff has been judged through global route only,
+  in trial runs on two threads; the flow runs global route on eight.
+- The run was not one uninterrupted ``make signoff``: it was stopped and
+  started again twice in the same checkout, which was moved forward each
+  time (to ee8d63c, then e0b244c), and make redid only the stages whose
+  inputs had changed. The lane's databases were made once, from 8f50bbe,
+  whose lane inputs equal those of every later commit.
+- The top's figures in ``runs/signoff.csv`` are still T19's.
