@@ -10,8 +10,8 @@ on ASAP7 for 850 MHz (1.176 ns).
 
 ![Routed top level, run T21](runs/pictures/kelso_vfu_routed.png)
 
-The design is **not signed off**. One `make signoff` run was made from a
-clean checkout in this pass (`runs/seventh_pass.rst`):
+The design is **not signed off**. The latest `make signoff` run, from a
+clean checkout, is recorded in `runs/seventh_pass.rst`:
 
 - The lane, run L17, gives SIGNOFF PASS. Its databases and views are byte
   for byte those of L16. At 165d342 the sign-off command passes all 28 of
@@ -23,8 +23,8 @@ clean checkout in this pass (`runs/seventh_pass.rst`):
   against 58.8 ps). Both come from the store data registers' clock, which
   hung on long branch wires. The tree stage now builds those branches
   again (71851ff), which has been judged through global route only.
-- T19, the top's RTL before that fix, gave SIGNOFF PASS in the sixth pass.
-  The table below gives T21's figures, with T19's beside them where they
+- T19, the top's RTL before that fix, gave SIGNOFF PASS
+  (`runs/sixth_pass.rst`). The table below gives T21's figures, with T19's beside them where they
   decide a target.
 
 One target of the specification, the chained operand latency, is also a
@@ -100,7 +100,7 @@ Closed:
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners,
   parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-  record), on L16's databases, which the clean `make signoff` of this pass
+  record), on L16's databases, which the clean `make signoff` of run L17
   rebuilt byte for byte (L17). Its figures are in `runs/signoff.csv`.
 - The top's RTL before the issue port fix: SIGNOFF PASS in run T19, 29
   checks, and every project check passed on L16 and T19
@@ -109,7 +109,7 @@ Closed:
   ratios, cell targets, IR sum, scan shift through every chain and the
   four-state reset check) each have a self-test that fails on spoiled
   inputs, and `make signoff` runs them after the sign-off command.
-- One `make signoff` from a clean checkout (this pass): the lane to GDS
+- One `make signoff` from a clean checkout: the lane to GDS
   and views, the top three times as the RTL and the tree stage changed
   (T20 stopped at global route, T21 to GDS), the sign-off command on both
   and every project check, with the results in `runs/seventh_pass.rst`.
