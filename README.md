@@ -100,8 +100,8 @@ Closed:
   coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners,
   parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-  record), on L16's databases, which the clean `make signoff` of run L17
-  rebuilt byte for byte (L17). Its figures are in `runs/signoff.csv`.
+  record), on L16's databases, which the clean `make signoff` rebuilt
+  byte for byte as L17. Its figures are in `runs/signoff.csv`.
 - The top's RTL before the issue port fix: SIGNOFF PASS in run T19, 29
   checks, and every project check passed on L16 and T19
   (`runs/sixth_pass.rst`).
