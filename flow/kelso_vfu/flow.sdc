@@ -20,6 +20,14 @@ set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
 # the specification's 35 ps.
 set_clock_uncertainty -setup 100 [get_pins u_lane*/core_clk]
 
+# The lanes' timing views give each arc its longest delay at the view's
+# corner, so at the fast corner a lane output reads about 6% later than its
+# shortest path (lx_elem_o[1] of lane 0 at 246.0 ps against 232.3 ps flat,
+# run T21), and hold repair took no action on a path that the flat timer
+# read at -2.0 ps. Implementation gives the lanes' arcs 10% in place of the
+# 5% early derate.
+set_timing_derate -early -cell_delay 0.90 [get_cells u_lane*]
+
 # The kit's cells give their 320 ps slew limit on input pins only, and the
 # lanes' timing views give none, so repair never judged a top net that ends
 # at a lane. One such net, from a NOR2x1 over 72 um into lane 1, reached
