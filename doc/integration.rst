@@ -184,7 +184,13 @@ lane's signed-off views:
   It sets no slew limit on the lane's pins, so the level that places the
   lane must hold every net into a lane pin to the kit's 320 ps itself. The
   top does this with a limit on the whole design in its implementation
-  constraints.
+  constraints. Each arc carries the longest delay that the lane shows at
+  that corner, since the model writer keeps no shortest one. At the fast
+  corner a lane output therefore arrives up to about 6% of its lane path
+  earlier than the view says, so hold into a top register reads optimistic
+  on the views. The top's implementation constraints take 10% in place of
+  5% off the lane arcs for hold, and the flat timing check, which times the
+  lanes' own netlists, is the reference for hold across the boundary.
 * Gate-level netlist with the lane's 16 stitched scan chains.
 * GDS, merged into the top's.
 
