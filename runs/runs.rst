@@ -412,6 +412,58 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0 from the router, 0 at sign-off
      - 35,738
 
+   * - T22
+     - ``kelso_vfu``
+     - 143839f, flow of 0623f53, on the views of L17
+     - ``make signoff`` from the tree stage to GDS and views, with the
+       branch tree of 71851ff; lost with the machine during its sign-off
+       steps, verdict not seen (see ``eighth_pass.rst``)
+     - -38.4 (global route)
+     - -1,282.5 (global route)
+     - +7.3 (global route)
+     - 0
+     - 0 from the router
+     - not read
+   * - T23
+     - ``kelso_vfu``
+     - 143839f, flow of 347cbaa, on the views of L17
+     - ``make signoff`` from synthesis, with the lanes' arcs at a 10% early
+       derate; lost with the machine in detailed routing (see
+       ``eighth_pass.rst``)
+     - -35.0 (global route)
+     - -2,624.6 (global route)
+     - +3.6 (global route)
+     - not routed
+     - not routed
+     - not read
+   * - L18
+     - ``vfu_lane``
+     - 196da9f, flow of c338a00, in a clean checkout with an empty build
+       folder on a new machine
+     - ``make signoff`` from RTL to GDS and views (38 minutes, detailed
+       routing 25 minutes on eight threads), full sign-off run, SIGNOFF
+       PASS, 27 checks (see ``eighth_pass.rst``)
+     - +16.4
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - not read
+   * - T24
+     - ``kelso_vfu``
+     - 143839f, flow of c338a00, on the views of L18
+     - the same ``make signoff`` from synthesis to GDS and views (1 h 1
+       min, detailed routing 34 minutes on fourteen threads), full
+       sign-off run, SIGNOFF FAIL on slack (setup -8.8 ps, hold -3.9 ps at
+       FF), on the stale row of clocks and on record (see
+       ``eighth_pass.rst``)
+     - -8.8
+     - -135.0
+     - -3.9 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 3,669.1 (cells of the top alone)
+
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
 sign-off run of L7), ``first_pass.rst`` (runs L8 and T8 and the trials of
@@ -419,14 +471,15 @@ the top's tree), ``second_pass.rst`` (run L9, and T8 from routing to
 sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
 ``fourth_pass.rst`` (runs L13 to L15 and T11 to T14), ``fifth_pass.rst``
 (runs T15 to T17 and L16), ``sixth_pass.rst`` (runs T18 and T19),
-``seventh_pass.rst`` (runs L17, T20 and T21). The
+``seventh_pass.rst`` (runs L17, T20 and T21), ``eighth_pass.rst`` (runs
+T22 and T23, cut off, and L18 and T24). The
 pictures in
 ``pictures/`` show the placed top of run T9 (T11 to T14 start from that
-placement), the routed top of T21 and the routed lane of L12, drawn by
+placement), the routed top of T24 and the routed lane of L12, drawn by
 ``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
 lane's threshold-voltage flavours, so its layout is that of L12, and the
 picture drawn from L16's final database is the same file byte for byte.
-The placed lane is that of L8. The routed tops of T13, T17 and T19 are in
+The placed lane is that of L8. The routed tops of T13, T17, T19 and T21 are in
 the history of ``pictures/kelso_vfu_routed.png``; T19 swaps cells in place
 on T18's layout, and its picture is T18's byte for byte. L17's databases
 are L16's, so the lane's picture stands.
