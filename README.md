@@ -8,24 +8,24 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T21](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T24](runs/pictures/kelso_vfu_routed.png)
 
 The design is **not signed off**. The latest `make signoff` run, from a
-clean checkout, is recorded in `runs/seventh_pass.rst`:
+clean checkout of c338a00 with an empty build folder, is recorded in
+`runs/eighth_pass.rst`:
 
-- The lane, run L17, gives SIGNOFF PASS. Its databases and views are byte
-  for byte those of L16. At 165d342 the sign-off command passes all 28 of
-  its checks on them; in the make run itself it failed only its record
-  check, on a bench figure that was not yet in `runs/signoff.csv`.
-- The top, run T21, is the RTL with the issue port fix of 143839f on the
-  flow of e0b244c. It fails sign-off on setup (-29.7 ps from `st_ready_i`
-  into the store data registers) and on port register skew (73.3 ps
-  against 58.8 ps). Both come from the store data registers' clock, which
-  hung on long branch wires. The tree stage now builds those branches
-  again (71851ff), which has been judged through global route only.
-- T19, the top's RTL before that fix, gave SIGNOFF PASS
-  (`runs/sixth_pass.rst`). The table below gives T21's figures, with T19's beside them where they
-  decide a target.
+- The lane, run L18, gives SIGNOFF PASS (27 checks passed), setup +16.4 ps
+  at SS and hold +1.5 ps at FF.
+- The top, run T24 (RTL of 143839f, flow of c338a00), gives SIGNOFF FAIL:
+  setup -8.8 ps at SS from `st_ready_i` into the store data registers'
+  enables (24 endpoints), hold -3.9 ps at FF on nine write data pins of
+  buffer macro 1, and the record. Port register skew now passes. Flat
+  timing passes setup (+16.3 ps) and misses the same hold (-3.9 ps); flat
+  core clock skew is 107.6 ps against 100 ps. Power ratios, IR drop, cell
+  targets, scan shift and the four-state reset check pass.
+- T19, the top's RTL before the issue port fix, gave SIGNOFF PASS
+  (`runs/sixth_pass.rst`). The table below still gives T21's figures
+  (`runs/seventh_pass.rst`); T24's are in `runs/eighth_pass.rst`.
 
 One target of the specification, the chained operand latency, is also a
 known miss of the design.
