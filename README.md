@@ -24,36 +24,35 @@ clean checkout of c338a00 with an empty build folder, is recorded in
   core clock skew is 107.6 ps against 100 ps. Power ratios, IR drop, cell
   targets, scan shift and the four-state reset check pass.
 - T19, the top's RTL before the issue port fix, gave SIGNOFF PASS
-  (`runs/sixth_pass.rst`). The table below still gives T21's figures
-  (`runs/seventh_pass.rst`); T24's are in `runs/eighth_pass.rst`.
+  (`runs/sixth_pass.rst`). The table below gives L18's and T24's figures,
+  with T19's beside them where they decide a target.
 
 One target of the specification, the chained operand latency, is also a
 known miss of the design.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.rst` that made them. L17 is the lane
-(RTL of 196da9f), built by the clean `make signoff` and identical to L16.
-T21 is the current top (RTL of 143839f, flow of e0b244c), built in the same
-run on L17's views. T19 is the top's RTL before the issue port fix
+Figures name the run in `runs/runs.rst` that made them. L18 is the lane
+(RTL of 196da9f) and T24 the current top (RTL of 143839f), both built by
+one clean `make signoff` of c338a00, T24 on L18's views. T19 is the top's RTL before the issue port fix
 (ab837b6, flow of 7ab8151), the last top that signed off. Sign-off figures
 are the sign-off command's; the others come from the project's scripts on
 both final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | Lane: met, setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T21: **missed**, setup -29.7 ps at SS in func and capture (42 endpoints from `st_ready_i`), hold +15.9 ps at SS and +4.5 ps at FF. Flat across L17 and T21: **missed**, setup -22.9 ps at SS, hold -2.0 ps at FF (`make flat-timing-check`). T19 met all three (setup +9.7 ps, flat +7.4 ps) | L17, T21 (T19) |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | T21: core 571.5 ps, **skew 123.6 ps missed**, flat over all registers at SS; AXI 499.0 ps, skew 17.3 ps; means 10.5 ps apart (`make clock-insertion-check`). Port register skew at sign-off **73.3 ps against 58.8 ps**. T19: core 517.4 ps with 64.0 ps of skew | L17, T21 (T19) |
-| Idle standard-cell power at most 15% of full load | met: 12.0% (4.76 of 39.53 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`); T19 11.5% | L17, T21 |
-| Lane-0 scalar workload power at most 40% of full load | met: 23.1% (9.12 of 39.53 mW), same runs; T19 22.6% | L17, T21 |
-| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L17, T21 |
+| Timing closed in every mode, SS with OCV, hold at FF | Lane L18: met, setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T24: **missed**, setup -8.8 ps at SS in func and capture (24 endpoints from `st_ready_i`), hold -3.9 ps at FF in func (9 write data pins of buffer macro 1). Flat across L18 and T24: setup met (+16.3 ps at SS), hold **missed** -3.9 ps at FF on the same pins (`make flat-timing-check`). T19 met all three (setup +9.7 ps, flat +7.4 ps) | L18, T24 (T19) |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | T24: core 557.5 ps, **skew 107.6 ps missed**, flat over all registers at SS; AXI 517.6 ps, skew 17.7 ps; means 28.9 ps apart (`make clock-insertion-check`). Port register skew passes at sign-off. T19: core 517.4 ps with 64.0 ps of skew | L18, T24 (T19) |
+| Idle standard-cell power at most 15% of full load | met: 12.1% (4.79 of 39.54 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`); T19 11.5% | L18, T24 |
+| Lane-0 scalar workload power at most 40% of full load | met: 23.2% (9.16 of 39.54 mW), same runs; T19 22.6% | L18, T24 |
+| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L18, T24 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.64% (VDD) and 0.67% (VSS) fed at the bumps, lane 0.294%; sum 0.95% at full load, 1.18% at 1.25 times on VSS (VDD 1.16%) (`make ir-sum-check`) | L17, T21 |
-| SLVT at most 28% of cells | 21.0% (28,540 of 136,114 cells), both final databases, the lane counted four times; T19 18.5% | L17, T21 |
+| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.62% (VDD) and 0.67% (VSS) fed at the bumps, lane 0.294%; sum 0.95% at full load, 1.18% at 1.25 times on VSS (VDD 1.14%) (`make ir-sum-check`) | L18, T24 |
+| SLVT at most 28% of cells | 20.6% (28,019 of 135,802 cells), both final databases, the lane counted four times; T19 18.5% | L18, T24 |
 | Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
 | A result reaches a dependent operand in at most 8 cycles | **missed**: 9 cycles for the low element with one pipe, 10 for a routed B operand | specification, known misses |
 | Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
-| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,903 (over the estimate) (sign-off) | L17, T21 |
+| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,903 (over the estimate) (sign-off) | L18, T24 |
 | Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L17, T21 |
 | Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L17, T21 |
 
@@ -96,12 +95,9 @@ Closed:
   top, a fast-corner stage for hold between the two clocks. Both levels
   build from an empty build folder with `make` (L16 in 1 h 57 min, T18 in
   1 h 55 min).
-- The lane: SIGNOFF PASS at 165d342, 28 checks (lock, design, bench,
-  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-  placement, macros, grid, routing, power, ir, drc, lvs, corners,
-  parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-  record), on L16's databases, which the clean `make signoff` rebuilt
-  byte for byte as L17. Its figures are in `runs/signoff.csv`.
+- The lane: SIGNOFF PASS in run L18, 27 checks passed, in a clean
+  `make signoff` of c338a00 (`runs/eighth_pass.rst`); earlier at 165d342
+  on L16's databases. Its figures are in `runs/signoff.csv`.
 - The top's RTL before the issue port fix: SIGNOFF PASS in run T19, 29
   checks, and every project check passed on L16 and T19
   (`runs/sixth_pass.rst`).
@@ -109,20 +105,19 @@ Closed:
   ratios, cell targets, IR sum, scan shift through every chain and the
   four-state reset check) each have a self-test that fails on spoiled
   inputs, and `make signoff` runs them after the sign-off command.
-- One `make signoff` from a clean checkout: the lane to GDS
-  and views, the top three times as the RTL and the tree stage changed
-  (T20 stopped at global route, T21 to GDS), the sign-off command on both
-  and every project check, with the results in `runs/seventh_pass.rst`.
+- One `make signoff` from a clean checkout of c338a00 with an empty build
+  folder: both levels to GDS and views, the sign-off command on both and
+  every project check, in 2 h 18 min (`runs/eighth_pass.rst`).
 
 Open:
-- The top on the current RTL does not sign off. T21 misses setup (-29.7 ps)
-  and port register skew (73.3 ps against 58.8 ps) at sign-off, and flat
-  setup (-22.9 ps), flat hold (-2.0 ps at FF) and flat core clock skew
-  (123.6 ps against 100 ps); each stands in `signoff/pending`. All but the
-  flat hold miss (`u_lane0/lx_elem_o[1]` into the sequencer) come from the
-  store data registers' clock. The tree stage of 71851ff builds
-  their branches again and was judged through global route only; the next
-  `make signoff` from a clean checkout runs it.
+- The top on the current RTL does not sign off. T24 misses setup (-8.8 ps
+  at SS, `st_ready_i` into the store data registers' enables) and hold
+  (-3.9 ps at FF, nine write data pins of buffer macro 1) at sign-off, and
+  flat hold on the same pins and flat core clock skew (107.6 ps against
+  100 ps); each stands in `signoff/pending`. The hold miss needs a repair
+  on the routed database that inserts hold buffers, which is not written:
+  the repair on extracted wires only changes the flavour of hold buffers
+  already on a path.
 - The top's figures in `runs/signoff.csv` are T19's, so the top's record
   check fails until a top that signs off is recorded.
 - The known misses in `doc/specification.rst` (the chained operand latency
@@ -267,9 +262,9 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L17 and top run T21
-(`runs/seventh_pass.rst`), made by `make signoff` in one checkout at
-e0b244c, with T19's (`runs/sixth_pass.rst`) where named; the bench,
-coverage and mutant figures from the sign-off command's runs in that make
-run, on the testbench of ee8d63c. The lane's SIGNOFF PASS is from 165d342
-on the same databases.
+The figures above come from lane run L18 and top run T24
+(`runs/eighth_pass.rst`), made by one `make signoff` in a clean checkout
+of c338a00, with T19's (`runs/sixth_pass.rst`) where named, and the scan
+chain lengths and outline from L17 and T21 where the table says so; the
+bench, coverage and mutant figures from the sign-off command's runs in that
+make run, on the testbench of ee8d63c.
