@@ -164,6 +164,17 @@ macro's own write data registers. All nine are in func; capture and shift
 pass hold. Power is 68.97 mW. DRC, LVS and IR drop pass, and so does the
 levels check, on L18's report in the same build folder.
 
+The worst setup path of T24, read from the sign-off command's report at SS
+in func (``st_ready_i`` into ``st_data_o[147]``, -8.8 ps): the input's
+budget counts from ``u_core_regs.ops_done_q[12]`` at 513.0 ps, and the
+data then takes 410.7 ps to the register, of which two hold buffers on
+the input's fanout (``hold11078`` and ``hold11079``, BUFx2) take 64.6 ps and
+the last enable buffer (``place3570``, BUFx12f) drives 90 loads (84.2 fF),
+so that the NAND2x1 after it takes 114.8 ps. The capturing register's clock
+arrives at 434.2 ps after the edge, through the store gate, an inferred
+gate and two branch buffers. No change was made or tried from this
+reading.
+
 The project's checks on L18 and T24, as the same make run ran them:
 
 .. list-table::
