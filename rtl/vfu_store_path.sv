@@ -45,7 +45,9 @@ module vfu_store_path (
   store_beat_t port_q;
   store_beat_t spare_q;
   store_beat_t incoming;
+  store_beat_t port_next;
   logic        port_free;
+  logic        port_load;
 
   vfu_clock_gate u_store_gate (
     .clk_i(clk),
@@ -80,30 +82,29 @@ module vfu_store_path (
     end
   end
 
+  // The port register's source is chosen by spare_valid_q alone, and
+  // st_ready_i reaches only its enable. With st_ready_i in the select as
+  // well, the input's 640 ps budget ran through a 90-load select net into
+  // every data bit and missed setup at SS.
+  assign port_load = port_free && (spare_valid_q || take_i);
+  assign port_next = spare_valid_q ? spare_q : incoming;
+
   // The last flag is reset, so that the port never shows it unknown.
   always_ff @(posedge store_clk) begin
     if (!rst_n) begin
       port_q.last <= 1'b0;
-    end else if (port_free && spare_valid_q) begin
-      port_q.last <= spare_q.last;
-    end else if (port_free && take_i) begin
-      port_q.last <= incoming.last;
+    end else if (port_load) begin
+      port_q.last <= port_next.last;
     end
   end
 
   always_ff @(posedge store_clk) begin
-    if (port_free && spare_valid_q) begin
-      port_q.tag <= spare_q.tag;
-      port_q.index <= spare_q.index;
-      port_q.mask <= spare_q.mask;
-      port_q.data <= spare_q.data;
-      port_q.id <= spare_q.id;
-    end else if (port_free && take_i) begin
-      port_q.tag <= incoming.tag;
-      port_q.index <= incoming.index;
-      port_q.mask <= incoming.mask;
-      port_q.data <= incoming.data;
-      port_q.id <= incoming.id;
+    if (port_load) begin
+      port_q.tag <= port_next.tag;
+      port_q.index <= port_next.index;
+      port_q.mask <= port_next.mask;
+      port_q.data <= port_next.data;
+      port_q.id <= port_next.id;
     end
     if (!port_free && take_i) begin
       spare_q <= incoming;

@@ -33,3 +33,10 @@ set_timing_derate -early -cell_delay 0.90 [get_cells u_lane*]
 # at a lane. One such net, from a NOR2x1 over 72 um into lane 1, reached
 # 364 ps at the lane pin (run T17). The same limit is set on every pin.
 set_max_transition 320 [current_design]
+
+# Hold into the buffer macros' write pins read 15.3 ps worse on the routed
+# wires than at global route, where repair had left every path its 10 ps
+# margin, and nine write data pins of buffer macro 1 missed by up to 3.9 ps
+# at FF after the repair on extracted wires, which adds no buffers (run T24).
+# Implementation gives the macros' write clocks 20 ps more hold uncertainty.
+set_clock_uncertainty -hold 28 [get_pins */wclk]
