@@ -105,15 +105,21 @@ endef
 
 # Both levels are filled after their repair on the extracted wires. The top
 # has two clocks, and hold between them is repaired in a fast-corner
-# session of its own after that.
+# session of its own after that. The top's last stage before fill mends
+# slew on the extracted wires, with new buffers and the changed nets routed
+# again.
 FILL_SOURCE_vfu_lane = 5_4_eco
-FILL_SOURCE_kelso_vfu = 5_5_eco_clocks
+FILL_SOURCE_kelso_vfu = 5_6_eco_slew
 
 $(eval $(call flow_level,vfu_lane,floorplan_lane,pdn_lane,cts))
 $(eval $(call flow_level,kelso_vfu,floorplan_top,pdn_top,cts_top))
 
 $(FLOW_BUILD)/kelso_vfu/5_5_eco_clocks.odb: $(FLOW_BUILD)/kelso_vfu/5_4_eco.odb flow/scripts/eco_clocks.tcl
 	$(call flow_stage,kelso_vfu,eco_clocks,5_5_eco_clocks)
+
+# Slew on the extracted wires, with the changed nets routed again.
+$(FLOW_BUILD)/kelso_vfu/5_6_eco_slew.odb: $(FLOW_BUILD)/kelso_vfu/5_5_eco_clocks.odb flow/scripts/eco_slew.tcl
+	$(call flow_stage,kelso_vfu,eco_slew,5_6_eco_slew) NUM_CORES=$(ROUTE_THREADS_kelso_vfu)
 
 # HAND-OFF VIEWS
 # LEF and a timing view for each corner, each written in a session of its

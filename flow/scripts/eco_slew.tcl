@@ -1,0 +1,294 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+# EXTRACTED WIRES
+# Setup paths that the first repair passed over get their swaps here too.
+# Global route judged slew on estimated wires. After routing, the store
+# path's select net (64 loads along the north strip) read 348.6 ps against
+# the 320 ps limit, where global route had estimated 263.1 ps, and a leaf
+# of buffer macro 0 and 1 write data registers reached 63.1 ps of clock
+# slew at TT against 60 ps (run T27). Both are mended here on the extracted
+# wires, and only the nets that change are routed again.
+load_stage $::stage_dir/5_5_eco_clocks.odb $::stage_dir/5_3_antennas.spef
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+report_stage 5_6_eco_slew_before
+
+proc worst {kind} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
+
+# PATHS BEHIND THE WORST
+# The first repair on extracted wires takes one path to each endpoint, so a
+# second path to the same endpoint keeps its slower cells. In T27 the flat
+# timer missed setup by 3.1 ps from load_vd[4] into u_lane3/op_valid_i,
+# whose path kept an RVT XNOR2 behind the worse path from u_lane3's own
+# op_ready_o. Cells on up to ten paths to each endpoint under the setup
+# margin go to SLVT, unless their own hold slack is under twice the hold
+# margin or the design's worst hold slack falls below the lower of its
+# value and zero.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_guard [expr {2 * $::env(HOLD_MARGIN)}]
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+  -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin]
+set cells [dict create]
+foreach path $paths {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if { $cell ne "" } {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+}
+set swapped 0
+foreach name [dict keys $cells] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if { [string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]
+       || [get_lib_cells -quiet */${base}SL] eq "" } {
+    continue
+  }
+  set hold 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if { $slack ne "" && $slack ne "INF" } {
+      set hold [expr {min($hold, $slack)}]
+    }
+  }
+  if { $hold < $hold_guard } {
+    continue
+  }
+  set hold_before [worst min]
+  replace_cell $cell ${base}SL
+  if { [worst min] < min($hold_before, 0.0) } {
+    replace_cell $cell $master
+    continue
+  }
+  incr swapped
+  puts "ECO setup: $name from $master to ${base}SL"
+}
+puts [format "ECO setup: %d paths, %d cells to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [llength $paths] $swapped [worst max] [worst min]]
+
+# New and resized cells are found against this record of every cell.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CTS_ROUTING_LAYERS)
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Every net gets its guides again first, so that incremental routing below
+# starts from them.
+pin_access
+global_route -congestion_iterations 50
+global_route -start_incremental
+
+# DATA SLEW
+# Nets over 290 ps, 10% under the limit, since the changed nets are routed
+# again. The loads of such a net are dealt out by location to new buffers
+# of at most 16 loads each.
+set slew_limit 290
+set setup_before [worst max]
+set hold_before [worst min]
+set_max_transition $slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set text [sta::redirect_string_end]
+set nets [dict create]
+set parsed 0
+foreach line [split $text \n] {
+  if { [regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name slew] } {
+    incr parsed
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set count [sta::max_slew_violation_count]
+if { $parsed != $count } {
+  error "ECO slew: $count pins over $slew_limit ps, but $parsed read from the report"
+}
+puts "ECO slew: $count pins over $slew_limit ps on [dict size $nets] nets"
+
+proc load_place { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Loads as {pin x y}, cut in two along the longer side until each group
+# has its share.
+proc bisect_loads { loads count } {
+  if { $count <= 1 } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $loads]) * $first / $count))}]
+  return [concat [bisect_loads [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [bisect_loads [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+set added 0
+foreach name [dict keys $nets] {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if { $driver eq "" || [llength $loads] <= 16 } {
+    puts "ECO slew: $name has [llength $loads] loads and is left as it is"
+    continue
+  }
+  set places {}
+  foreach pin $loads {
+    lappend places [list $pin {*}[load_place $pin]]
+  }
+  set groups [bisect_loads $places [expr {int(ceil([llength $loads] / 16.0))}]]
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [lmap sink $group {lindex $sink 0}] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_eco
+    incr added
+  }
+  puts "ECO slew: $name, [llength $loads] loads on [llength $groups] new buffers"
+}
+set_max_transition 320 [current_design]
+puts [format "ECO slew: %d buffers, setup WNS %.1f ps (%.1f before), hold WNS %.1f ps (%.1f before)" \
+  $added [worst max] $setup_before [worst min] $hold_before]
+
+# CLOCK SLEW
+# Sign-off holds register clock pins to 60 ps at TT. At SS they read about
+# 1.10 times that in T27, so a leaf buffer with a register over 60 ps at SS
+# takes the next larger SLVT buffer, unless setup or hold then falls below
+# the lower of its value and zero.
+set larger {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+    continue
+  }
+  if { [get_property $pin slew_max] > 60.0 } {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { $driver ne "" } {
+      dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+foreach name [dict keys $leaves] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if { ![dict exists $larger $master] } {
+    puts "ECO clock slew: $name is $master and stays"
+    continue
+  }
+  set setup_before [worst max]
+  set hold_before [worst min]
+  replace_cell $cell [dict get $larger $master]
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if { [worst max] < min($setup_before, 0.0) || [worst min] < min($hold_before, 0.0) } {
+    replace_cell $cell $master
+    puts [format "ECO clock slew: %s kept as %s, setup WNS %.1f ps, hold WNS %.1f ps" $name $master [worst max] [worst min]]
+    continue
+  }
+  puts [format "ECO clock slew: %s from %s to %s, clock slew %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $name $master [dict get $larger $master] $slew [worst max] [worst min]]
+}
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement $::legal_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Nets of new, resized or moved cells lose their wires and are routed again.
+proc destroy_wires { nets } {
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name]
+       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+destroy_wires [dict values $changed]
+puts "ECO: [dict size $changed] nets of new, resized or moved cells routed again"
+global_route -end_incremental -verbose
+
+# Detailed routing of such a patch can stop on a pin without an access
+# point (DRT-1231) on a net that was not touched. The nets of that pin's
+# cell then lose their wires too, and routing starts again.
+for {set attempt 0} {1} {incr attempt} {
+  if { ![catch {detailed_route -output_drc $::stage_dir/reports/5_6_eco_slew_drc.rpt -verbose 1} message] } {
+    break
+  }
+  if { $attempt >= 3 || ![regexp {DRT-1231} $message] } {
+    error "ECO slew: detailed routing failed: $message"
+  }
+  set nets {}
+  foreach token [regexp -all -inline {\S+} $message] {
+    set inst [$block findInst [lindex [split [string trim $token {.,:'"}] /] 0]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if { [llength $nets] == 0 } {
+    error "ECO slew: no cell named in the routing error: $message"
+  }
+  puts "ECO: routing stopped on a pin without access point, [llength $nets] more nets routed again"
+  destroy_wires $nets
+}
+
+set report $::stage_dir/reports/5_6_eco_slew_antennas.rpt
+set rounds 0
+while { [check_antennas -report_file $report] > 0 && $rounds < 3 } {
+  repair_antennas -iterations 1
+  detailed_route -output_drc $::stage_dir/reports/5_6_eco_slew_drc.rpt -verbose 1
+  incr rounds
+}
+global_connect
+
+save_stage 5_6_eco_slew
