@@ -23,14 +23,14 @@ proc worst {kind} {
 # second path to the same endpoint keeps its slower cells. In T27 the flat
 # timer missed setup by 3.1 ps from load_vd[4] into u_lane3/op_valid_i,
 # whose path kept an RVT XNOR2 behind the worse path from u_lane3's own
-# op_ready_o. Cells on up to ten paths to each endpoint under the setup
+# op_ready_o. Cells on up to 100 paths to each endpoint under the setup
 # margin go to SLVT, unless their own hold slack is under twice the hold
 # margin or the design's worst hold slack falls below the lower of its
 # value and zero.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_guard [expr {2 * $::env(HOLD_MARGIN)}]
-set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
-  -endpoint_path_count 10 -unique_paths_to_endpoint -slack_max $setup_margin]
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+  -endpoint_path_count 100 -unique_paths_to_endpoint -slack_max $setup_margin]
 set cells [dict create]
 foreach path $paths {
   foreach point [get_property $path points] {
