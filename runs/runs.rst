@@ -463,6 +463,68 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0 from the router, 0 at sign-off
      - 3,669.1 (cells of the top alone)
+   * - L19
+     - ``vfu_lane``
+     - 196da9f, flow of 55f2552 (the lane's inputs of c338a00), in a
+       build folder that started empty on a new machine
+     - RTL to GDS and views (41 minutes), sign-off run, SIGNOFF PASS, 28
+       checks, run again in the make run of T27 with the same verdict
+       (see ``ninth_pass.rst``)
+     - +16.4
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 3,531.2
+   * - T25
+     - ``kelso_vfu``
+     - 143839f, flow of c338a00 with 28 ps of hold uncertainty at the
+       buffer macros' write clocks, on the views of L19
+     - global route (see ``ninth_pass.rst``)
+     - -38.3 (global route)
+     - -582.4 (global route)
+     - +7.9 (global route)
+     - not routed
+     - not routed
+     - not read
+   * - T26
+     - ``kelso_vfu``
+     - as T25, with a setup margin of 60 ps for hold repair, from T25's
+       tree
+     - global route, not kept (see ``ninth_pass.rst``)
+     - -45.4 (global route)
+     - -823.0 (global route)
+     - -4.4 (global route)
+     - not routed
+     - not routed
+     - not read
+   * - T27
+     - ``kelso_vfu``
+     - dde91f4, on the views of L19
+     - synthesis to global route, then ``make signoff`` on to GDS and
+       views in the same build folder, full sign-off run, SIGNOFF FAIL on data slew (one net), clock slew
+       at TT (one leaf) and the stale pending rows of slack and record
+       (see ``ninth_pass.rst``)
+     - +22.1
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 3,580.3 (cells of the top alone)
+   * - T28
+     - ``kelso_vfu``
+     - dde91f4, flow of 0bfd754, on the views of L19
+     - ``make signoff`` again in T27's build folder, from T27's last hold
+       repair on: a second repair on the extracted wires with new buffers
+       and 18 nets routed again (28 minutes, detailed routing 25 minutes on
+       fourteen threads), then GDS and views, full sign-off run, SIGNOFF
+       PASS, 30 checks (see ``ninth_pass.rst``)
+     - +23.3
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 3,581.7 (cells of the top alone)
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
@@ -472,14 +534,15 @@ sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
 ``fourth_pass.rst`` (runs L13 to L15 and T11 to T14), ``fifth_pass.rst``
 (runs T15 to T17 and L16), ``sixth_pass.rst`` (runs T18 and T19),
 ``seventh_pass.rst`` (runs L17, T20 and T21), ``eighth_pass.rst`` (runs
-T22 and T23, cut off, and L18 and T24). The
+T22 and T23, cut off, and L18 and T24), ``ninth_pass.rst`` (runs L19 and
+T25 to T28). The
 pictures in
 ``pictures/`` show the placed top of run T9 (T11 to T14 start from that
-placement), the routed top of T24 and the routed lane of L12, drawn by
+placement), the routed top of T28 and the routed lane of L12, drawn by
 ``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
 lane's threshold-voltage flavours, so its layout is that of L12, and the
 picture drawn from L16's final database is the same file byte for byte.
-The placed lane is that of L8. The routed tops of T13, T17, T19 and T21 are in
+The placed lane is that of L8. The routed tops of T13, T17, T19, T21 and T24 are in
 the history of ``pictures/kelso_vfu_routed.png``; T19 swaps cells in place
 on T18's layout, and its picture is T18's byte for byte. L17's databases
 are L16's, so the lane's picture stands.

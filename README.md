@@ -8,53 +8,53 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T24](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T28](runs/pictures/kelso_vfu_routed.png)
 
-The design is **not signed off**. The latest `make signoff` run, from a
-clean checkout of c338a00 with an empty build folder, is recorded in
-`runs/eighth_pass.rst`:
+The design is **not signed off**: both levels give SIGNOFF PASS, but the
+project's flat timing check misses setup by 3.3 ps. The latest runs are
+recorded in `runs/ninth_pass.rst`:
 
-- The lane, run L18, gives SIGNOFF PASS (27 checks passed), setup +16.4 ps
+- The lane, run L19, gives SIGNOFF PASS (28 checks passed), setup +16.4 ps
   at SS and hold +1.5 ps at FF.
-- The top, run T24 (RTL of 143839f, flow of c338a00), gives SIGNOFF FAIL:
-  setup -8.8 ps at SS from `st_ready_i` into the store data registers'
-  enables (24 endpoints), hold -3.9 ps at FF on nine write data pins of
-  buffer macro 1, and the record. Port register skew now passes. Flat
-  timing passes setup (+16.3 ps) and misses the same hold (-3.9 ps); flat
-  core clock skew is 107.6 ps against 100 ps. Power ratios, IR drop, cell
-  targets, scan shift and the four-state reset check pass.
-- T19, the top's RTL before the issue port fix, gave SIGNOFF PASS
-  (`runs/sixth_pass.rst`). The table below gives L18's and T24's figures,
-  with T19's beside them where they decide a target.
+- The top, run T28 (RTL of dde91f4, flow of 0bfd754, on L19's views),
+  gives SIGNOFF PASS (30 checks passed), setup +23.3 ps at SS and hold
+  +0.2 ps at FF in every mode. Flat timing over both levels misses setup by
+  3.3 ps at SS on five endpoints in lane 3 (`lane_en[3]` through the
+  sequencer into `u_lane3/op_valid_i`) and meets hold (+0.2 ps). Flat clock
+  insertion and skew, power ratios, IR drop, cell targets, scan shift and
+  the four-state reset check pass.
+- T27 and T28 were built in one build folder that started empty, by the
+  top's synthesis to global route and two `make signoff` runs (the second
+  rebuilt the top from a new last repair stage on). A single `make signoff`
+  from a clean checkout of 0bfd754 has not been run.
 
 One target of the specification, the chained operand latency, is also a
 known miss of the design.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.rst` that made them. L18 is the lane
-(RTL of 196da9f) and T24 the current top (RTL of 143839f), both built by
-one clean `make signoff` of c338a00, T24 on L18's views. T19 is the top's RTL before the issue port fix
-(ab837b6, flow of 7ab8151), the last top that signed off. Sign-off figures
-are the sign-off command's; the others come from the project's scripts on
-both final databases.
+Figures name the run in `runs/runs.rst` that made them. L19 is the lane
+(RTL of 196da9f) and T28 the current top (RTL of dde91f4, flow of
+0bfd754), built in one build folder that started empty, T28 on L19's
+views. Sign-off figures are the sign-off command's; the others come from
+the project's scripts on both final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | Lane L18: met, setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T24: **missed**, setup -8.8 ps at SS in func and capture (24 endpoints from `st_ready_i`), hold -3.9 ps at FF in func (9 write data pins of buffer macro 1). Flat across L18 and T24: setup met (+16.3 ps at SS), hold **missed** -3.9 ps at FF on the same pins (`make flat-timing-check`). T19 met all three (setup +9.7 ps, flat +7.4 ps) | L18, T24 (T19) |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | T24: core 557.5 ps, **skew 107.6 ps missed**, flat over all registers at SS; AXI 517.6 ps, skew 17.7 ps; means 28.9 ps apart (`make clock-insertion-check`). Port register skew passes at sign-off. T19: core 517.4 ps with 64.0 ps of skew | L18, T24 (T19) |
-| Idle standard-cell power at most 15% of full load | met: 12.1% (4.79 of 39.54 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`); T19 11.5% | L18, T24 |
-| Lane-0 scalar workload power at most 40% of full load | met: 23.2% (9.16 of 39.54 mW), same runs; T19 22.6% | L18, T24 |
-| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L18, T24 |
+| Timing closed in every mode, SS with OCV, hold at FF | Lane L19: met, setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T28: met, setup +23.3 ps at SS, hold +0.2 ps at FF, every mode (SIGNOFF PASS). Flat across L19 and T28: setup **missed** by 3.3 ps at SS in func and capture (5 endpoints in lane 3), hold met (+0.2 ps at FF) (`make flat-timing-check`) | L19, T28 |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | core 527.7 ps with 72.0 ps of skew, AXI 484.6 ps with 17.6 ps, flat over all registers at SS; means 1.9 ps apart (`make clock-insertion-check`). Port register skew passes at sign-off | L19, T28 |
+| Idle standard-cell power at most 15% of full load | met: 11.7% (4.613 of 39.321 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L19, T28 |
+| Lane-0 scalar workload power at most 40% of full load | met: 22.7% (8.941 of 39.321 mW), same runs | L19, T28 |
+| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L19, T28 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.62% (VDD) and 0.67% (VSS) fed at the bumps, lane 0.294%; sum 0.95% at full load, 1.18% at 1.25 times on VSS (VDD 1.14%) (`make ir-sum-check`) | L18, T24 |
-| SLVT at most 28% of cells | 20.6% (28,019 of 135,802 cells), both final databases, the lane counted four times; T19 18.5% | L18, T24 |
+| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.61% (VDD) and 0.67% (VSS) fed at the bumps, lane 0.294%; sum 0.95% at full load, 1.19% at 1.25 times on VSS (VDD 1.13%) (`make ir-sum-check`) | L19, T28 |
+| SLVT at most 28% of cells | 20.1% (27,141 of 135,140 cells), both final databases, the lane counted four times | L19, T28 |
 | Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
 | A result reaches a dependent operand in at most 8 cycles | **missed**: 9 cycles for the low element with one pipe, 10 for a routed B operand | specification, known misses |
 | Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
-| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,903 (over the estimate) (sign-off) | L18, T24 |
-| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L17, T21 |
-| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L17, T21 |
+| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,901 (over the estimate) (sign-off) | L19, T28 |
+| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L19, T28 |
+| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L17, T21 (the same floorplans since) |
 
 ## Status
 
@@ -65,7 +65,12 @@ test. One RTL change has been made since the freeze (143839f): the issue
 queue took an operation in the first core cycle of an AXI4-Lite reset,
 while `iss_ready_o` was already low. A cover trace of the formal check
 below found it; the resets run now has trials that fail without the fix
-(ee8d63c, `runs/seventh_pass.rst`). The lane's RTL is unchanged.
+(ee8d63c, `runs/seventh_pass.rst`). A second one (dde91f4) has the store
+path choose its port register's source by `spare_valid_q` alone, where
+`st_ready_i` had also reached every data bit's select: T24's sign-off
+report missed setup by 8.8 ps on that select net. The behaviour at the
+ports is unchanged, and the bench, coverage and mutants gave the same
+results on it (`runs/ninth_pass.rst`). The lane's RTL is unchanged.
 
 Closed:
 - Specification, interface, integration notes and the review table (`doc/`).
@@ -95,12 +100,10 @@ Closed:
   top, a fast-corner stage for hold between the two clocks. Both levels
   build from an empty build folder with `make` (L16 in 1 h 57 min, T18 in
   1 h 55 min).
-- The lane: SIGNOFF PASS in run L18, 27 checks passed, in a clean
-  `make signoff` of c338a00 (`runs/eighth_pass.rst`); earlier at 165d342
-  on L16's databases. Its figures are in `runs/signoff.csv`.
-- The top's RTL before the issue port fix: SIGNOFF PASS in run T19, 29
-  checks, and every project check passed on L16 and T19
-  (`runs/sixth_pass.rst`).
+- The lane: SIGNOFF PASS in run L19, 28 checks passed; earlier in L18
+  from a clean `make signoff` of c338a00 (`runs/eighth_pass.rst`).
+- The top: SIGNOFF PASS in run T28, 30 checks passed, on L19's views
+  (`runs/ninth_pass.rst`). Its figures are recorded in `runs/signoff.csv`.
 - The project's checks (flat timing, flat clock insertion and skew, power
   ratios, cell targets, IR sum, scan shift through every chain and the
   four-state reset check) each have a self-test that fails on spoiled
@@ -108,18 +111,23 @@ Closed:
 - One `make signoff` from a clean checkout of c338a00 with an empty build
   folder: both levels to GDS and views, the sign-off command on both and
   every project check, in 2 h 18 min (`runs/eighth_pass.rst`).
+- A last repair stage at the top on the extracted wires that adds buffers
+  (over-slew data nets split, slow clock leaves enlarged, cells behind the
+  worst path of an endpoint swapped) and routes only the changed nets
+  again (0bfd754, run T28).
 
 Open:
-- The top on the current RTL does not sign off. T24 misses setup (-8.8 ps
-  at SS, `st_ready_i` into the store data registers' enables) and hold
-  (-3.9 ps at FF, nine write data pins of buffer macro 1) at sign-off, and
-  flat hold on the same pins and flat core clock skew (107.6 ps against
-  100 ps); each stands in `signoff/pending`. The hold miss needs a repair
-  on the routed database that inserts hold buffers, which is not written:
-  the repair on extracted wires only changes the flavour of hold buffers
-  already on a path.
-- The top's figures in `runs/signoff.csv` are T19's, so the top's record
-  check fails until a top that signs off is recorded.
+- Flat timing over both levels misses setup by 3.3 ps at SS on five
+  endpoints in lane 3 (T28), on a path from `lane_en[3]` west through the
+  sequencer and back east over two long wires into `u_lane3/op_valid_i`,
+  with every top cell on it SLVT. The lane's view meets it at the top's
+  sign-off. It stands in `signoff/pending`; a fix needs the path
+  shortened, which was not tried.
+- Hold at FF is met by 0.2 ps at the top's sign-off and flat, so there is
+  no margin.
+- T28 was built by two `make signoff` runs in one build folder (the second
+  from the new repair stage on); one `make signoff` from a clean checkout
+  of 0bfd754 has not been run.
 - The known misses in `doc/specification.rst` (the chained operand latency
   stands in `signoff/pending`): chained operand latency with one pipe and
   on the routed-B path, the routed-B rate (3.88 per cycle in the bench),
