@@ -260,6 +260,12 @@ pass at every corner, and the record's figures lie within 2% of T19's
      - pass
      - pass: all 74 chains; no control output unknown after reset
 
+The top's figures in ``runs/signoff.csv`` were then recorded from T28's
+databases by a further sign-off run with ``--record`` in a folder of its
+own (22:38 to 23:02), which gave ``SIGNOFF PASS kelso_vfu: 29 passed``,
+with the record check not applicable while recording. The recorded
+figures were T19's until then.
+
 T28's make run ended with ``sign-off steps failed: 1``, the flat timing
 check. Both levels give SIGNOFF PASS in one make run, but the design is not
 signed off while the flat check misses.
