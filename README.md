@@ -270,9 +270,9 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L18 and top run T24
-(`runs/eighth_pass.rst`), made by one `make signoff` in a clean checkout
-of c338a00, with T19's (`runs/sixth_pass.rst`) where named, and the scan
-chain lengths and outline from L17 and T21 where the table says so; the
-bench, coverage and mutant figures from the sign-off command's runs in that
-make run, on the testbench of ee8d63c.
+The figures above come from lane run L19 and top run T28
+(`runs/ninth_pass.rst`), made in one build folder that started empty, by
+the top's synthesis to global route and two `make signoff` runs at dde91f4
+and 0bfd754, with the outline from L17 and T21 where the table says so;
+the bench, coverage and mutant figures come from the sign-off command's
+runs in T28's make run, on the testbench of ee8d63c.
