@@ -25,6 +25,10 @@ package vfu_testbench_pkg;
 
   localparam int MACROS = 20;
 
+  // CHAINED LATENCY
+  // One slot per lane: a lone low element, a full slot in lane 0, a full slot in every lane
+  localparam int LATENCY_LENGTHS [3] = '{1, 2, 8};
+
   // BEAT RETURN ORDERS
   localparam int ORDER_IN_ORDER = 0;
   localparam int ORDER_SWAPPED = 1;
@@ -2192,8 +2196,59 @@ package vfu_testbench_pkg;
       wait_quiet();
     endtask
 
+    // Producer and consumer each fill one slot per lane, so they take the same
+    // cycles from operand registers to completion. The gap between their
+    // completions is then the cycles from the producer's operand registers to
+    // the consumer's, which the specification limits to 8.
+    task chain_latency(input logic fmt, input int vl, input int operand, output int latency);
+      issue_item_t producer;
+      issue_item_t consumer;
+      operation_t op;
+      string name;
+
+      case (operand)
+        0: begin
+          op = make_arith(OPCODE_VMADD, fmt, 25, 24, 5, 6, vl);
+          name = "a";
+        end
+        1: begin
+          op = make_arith(OPCODE_VMADD, fmt, 25, 5, 24, 6, vl);
+          name = "b";
+        end
+        2: begin
+          op = make_arith(OPCODE_VMADD, fmt, 25, 5, 6, 24, vl);
+          name = "c";
+        end
+        default: begin
+          op = make_arith(OPCODE_VMADD, fmt, 25, 5, 24, 6, vl, 1'b1, 1 + vl % 7);
+          name = "routed_b";
+        end
+      endcase
+      producer = new_item(make_arith(OPCODE_VMADD, fmt, 24, 0, 1, 2, vl));
+      producer.measure = 1'b1;
+      consumer = new_item(op);
+      consumer.measure = 1'b1;
+      measured_completions.delete();
+      issue_queue.push_back(producer);
+      issue_queue.push_back(consumer);
+      wait_quiet();
+
+      latency = 0;
+      if (check(measured_completions.size() == 2)) begin
+        latency = measured_completions[1] - measured_completions[0];
+        $display("LATENCY fmt=%0d vl=%0d operand=%s producer_completed=%0d consumer_completed=%0d cycles=%0d", fmt, vl,
+                 name, measured_completions[0], measured_completions[1], latency);
+        if (!check(latency > 0)) report($sformatf("consumer completed %0d cycles after its producer", latency));
+      end else begin
+        report($sformatf("%0d of 2 chained operations completed", measured_completions.size()));
+      end
+    endtask
+
     task test_chaining();
       int spacing;
+      int latency;
+      int direct_worst;
+      int routed_worst;
 
       cycle_limit = 30000;
       start_run();
@@ -2203,6 +2258,21 @@ package vfu_testbench_pkg;
       wait_quiet();
 
       for (int gap = 0; gap <= 9; gap++) chain_pair(gap, 1'(gap % 2));
+
+      // chained operand latency, direct and routed B
+      direct_worst = 0;
+      routed_worst = 0;
+      for (int fmt = 0; fmt < 2; fmt++) begin
+        foreach (LATENCY_LENGTHS[i]) begin
+          for (int operand = 0; operand < 4; operand++) begin
+            chain_latency(1'(fmt), LATENCY_LENGTHS[i], operand, latency);
+            if (operand == 3 && latency > routed_worst) routed_worst = latency;
+            if (operand != 3 && latency > direct_worst) direct_worst = latency;
+          end
+        end
+      end
+      $display("FIGURE chained_operand_latency %0d", direct_worst);
+      $display("FIGURE chained_routed_b_latency %0d", routed_worst);
 
       // a dependent chain keeps the rate of independent operations
       for (int fmt = 0; fmt < 2; fmt++) begin
