@@ -829,7 +829,18 @@ A result word therefore reaches a dependent operand 8 cycles after the pipe
 takes the slot's last element (7 through the pipe, 1 through the bypass), and
 the same holds with two pipes. With one pipe the low element's result waits one
 cycle for the high one, so it reaches its dependent 9 cycles after it entered
-the pipe.
+the pipe. A slot with one active element writes half a word, which is never
+bypassed, so its dependent waits for the bank write, the pending bit and a bank
+read, and gets the operand 11 cycles after the producer's.
+
+The chaining run measures this latency at the ports. It issues a producer and
+its consumer back to back, each with one slot in every lane that takes part,
+so that both take the same cycles from their operand registers to completion.
+The gap between the two completions is then the cycles from the producer's
+operand registers to the consumer's. The run prints the worst gap over operands
+A, B and C as ``FIGURE chained_operand_latency`` and the worst over routed B
+operands as ``FIGURE chained_routed_b_latency``, for lengths of 1, 2 and 8
+elements in both formats.
 
 With one pipe a 64-element operation issues its eight slots in 16 cycles, and a
 dependent operation chained right behind it needs slot 0 eight cycles after the
@@ -1235,12 +1246,23 @@ or below 28%. Power, IR drop and timing are judged at SS, 0.63 V and 100 C.
 Known misses and weaknesses
 ===========================
 
+* The chained operand latency misses its limit of 8 cycles in three ways. The
+  chaining run measures 9 cycles for a slot with both elements, 11 for a slot
+  with one active element and 13 for a routed B operand from such a slot.
 * A chained routed B operand reaches its consumer 10 cycles after the pipe
-  takes the producer slot's last element, against the limit of 8 cycles. The S
-  queue register and the lanes' routed-B input register each add a cycle.
+  takes the producer slot's last element (11 after the low element with one
+  pipe). The S queue register and the lanes' routed-B input register each add
+  a cycle. Removing them makes the path from the result register through
+  ``rd_*``, the register path and ``xb_*`` combinational across both levels,
+  with the register path's handshake decided in the same cycle.
 * With one pipe the low element of a slot waits one cycle for the high element
   before the word goes on, so its result reaches a dependent operand 9 cycles
   after it entered the pipe and 2 cycles after it reached the result register.
+  Bypassing the low half alone needs collector entries with a present bit for
+  each half and a pipe that issues the low element from a half-present head.
+* A half-written result word is never bypassed, so a slot with one active
+  element (every scalar operation) reaches its dependent after 11 cycles, 13
+  through a routed B operand.
 * A routed-B operation issues its slots at about 81% of the rate of a direct
   one, because the S reads that feed it lose bank arbitration to streams A and
   C.

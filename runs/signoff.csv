@@ -3,6 +3,8 @@ kelso_vfu,bench_axi_output_changes_checked,463
 kelso_vfu,bench_axi_reset_waiting_operations,8
 kelso_vfu,bench_chained_dispatch_interval_fmt0,16
 kelso_vfu,bench_chained_dispatch_interval_fmt1,16
+kelso_vfu,bench_chained_operand_latency,11
+kelso_vfu,bench_chained_routed_b_latency,13
 kelso_vfu,bench_checks,16721
 kelso_vfu,bench_cycles,1414
 kelso_vfu,bench_idle_end_ns,2429.15
@@ -34,6 +36,8 @@ vfu_lane,bench_axi_output_changes_checked,463
 vfu_lane,bench_axi_reset_waiting_operations,8
 vfu_lane,bench_chained_dispatch_interval_fmt0,16
 vfu_lane,bench_chained_dispatch_interval_fmt1,16
+vfu_lane,bench_chained_operand_latency,11
+vfu_lane,bench_chained_routed_b_latency,13
 vfu_lane,bench_checks,16721
 vfu_lane,bench_cycles,1414
 vfu_lane,bench_idle_end_ns,2429.15

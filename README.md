@@ -10,26 +10,27 @@ on ASAP7 for 850 MHz (1.176 ns).
 
 ![Routed top level, run T29](runs/pictures/kelso_vfu_routed.png)
 
-Both levels give SIGNOFF PASS and every project check passes, in one
-`make signoff` from a clean checkout with an empty build folder (runs L20
-and T29, flow of bc42406, `runs/tenth_pass.rst`):
+The design is not signed off. The lane gives SIGNOFF PASS. The top meets
+every check of the sign-off command but one, the chained operand latency,
+which the chaining run measures since 02b0321 and two goals in
+`signoff/kelso_vfu.toml` hold to the specification's 8 cycles. Both goals
+stand open in `signoff/pending`, so the top's verdict is SIGNOFF OPEN.
+Every project check passes. The figures come from one `make signoff` from
+a clean checkout with an empty build folder (runs L20 and T29, flow of
+bc42406, `runs/tenth_pass.rst`), and from sign-off runs with the bench of
+02b0321 on the same databases (`runs/eleventh_pass.rst`):
 
 - The lane, run L20, gives SIGNOFF PASS (27 checks passed), setup +16.4 ps
-  at SS and hold +1.5 ps at FF. Its netlist, DEF and views equal L19's.
+  at SS and hold +1.5 ps at FF.
 - The top, run T29 (RTL of dde91f4, flow of bc42406, on L20's views),
-  gives SIGNOFF PASS (29 checks passed), setup +23.1 ps at SS and hold
-  +1.1 ps at FF in every mode. The lock check is not applicable in the
-  clone, which has no locked limits beside it; run in the main checkout on
-  T29's databases, it passed.
+  meets setup (+23.1 ps at SS) and hold (+1.1 ps at FF) in every mode.
+  With the bench of 02b0321 its verdict is SIGNOFF OPEN: 28 checks passed,
+  and the goals check stands open with a chained operand latency of 11
+  cycles and 13 through the crossbar, against 8.
 - Flat timing over both levels meets setup (+16.3 ps at SS) and hold
   (+1.1 ps at FF) in every mode. Flat clock insertion and skew, power
   ratios, IR drop, cell targets, scan shift through all 74 chains and the
   four-state reset check pass.
-
-One target of the specification, the chained operand latency, is a known
-miss of the design and stands in `signoff/pending`, so the design meets
-the sign-off command at both levels but not every target of its
-specification.
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ the project's scripts on both final databases.
 | Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.61% (VDD) and 0.67% (VSS) fed at the bumps, lane 0.294%; sum 0.95% at full load, 1.19% at 1.25 times on VSS (VDD 1.13%) (`make ir-sum-check`) | L20, T29 |
 | SLVT at most 28% of cells | 20.1% (27,147 of 135,146 cells), both final databases, the lane counted four times | L20, T29 |
 | Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
-| A result reaches a dependent operand in at most 8 cycles | **missed**: 9 cycles for the low element with one pipe, 10 for a routed B operand | specification, known misses |
+| A result reaches a dependent operand in at most 8 cycles | **missed**: 11 cycles (9 for a slot with both elements, 11 for a slot with one active element), 13 through the crossbar (11 and 13), from producer to consumer operand registers (`FIGURE chained_operand_latency` and `chained_routed_b_latency`, goals open) | bench `chaining`, 02b0321 |
 | Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
 | Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,901 (over the estimate) (sign-off) | L20, T29 |
 | Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L20, T29 |
@@ -105,7 +106,9 @@ Closed:
   views L20's equal, 28 passed with the lock check in the main checkout.
 - The top: SIGNOFF PASS in run T29, 29 checks passed, on L20's views
   (`runs/tenth_pass.rst`), and the lock check passed on its databases in
-  the main checkout. Its figures are recorded in `runs/signoff.csv`.
+  the main checkout. With the bench of 02b0321, which measures the chained
+  operand latency, the same databases give SIGNOFF OPEN (28 passed, goals
+  open). Its figures are recorded in `runs/signoff.csv`.
 - Flat timing over both levels meets setup (+16.3 ps at SS) and hold
   (+1.1 ps at FF) in every mode (T29).
 - The project's checks (flat timing, flat clock insertion and skew, power
@@ -127,12 +130,17 @@ Closed:
   `lane_en[3]` into lane 3 from -3.3 ps to +21.9 ps.
 
 Open:
+- The chained operand latency: 11 cycles against 8 (9 for a slot with
+  both elements with one pipe, 11 for a slot with one active element, whose
+  half-written word is never bypassed), and 13 through the crossbar, where
+  the S queue register and the lanes' routed-B input register add a cycle
+  each. Both goals stand open in `signoff/pending`, so the top is not
+  signed off. Meeting the limit needs RTL changes at both levels
+  (`doc/specification.rst`, known misses), and no attempt has been made.
 - Hold at FF is met by 1.1 ps at the top's sign-off and flat (T29), so
   there is little margin.
-- The known misses in `doc/specification.rst` (the chained operand latency
-  stands in `signoff/pending`): chained operand latency with one pipe and
-  on the routed-B path, the routed-B rate (3.88 per cycle in the bench),
-  the top's size against its estimate.
+- The other known misses in `doc/specification.rst`: the routed-B rate
+  (3.88 per cycle in the bench) and the top's size against its estimate.
 - Mutant survivors, none seen at the ports: at the top, 16 (a bank read enable
   term that only differs while `test_mode` is high, when the gated read
   clock is already off) and 109 (the load buffer's term in the idle flag,
