@@ -598,7 +598,8 @@ sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
 (runs T15 to T17 and L16), ``sixth_pass.rst`` (runs T18 and T19),
 ``seventh_pass.rst`` (runs L17, T20 and T21), ``eighth_pass.rst`` (runs
 T22 and T23, cut off, and L18 and T24), ``ninth_pass.rst`` (runs L19 and
-T25 to T28), ``tenth_pass.rst`` (runs T30, L20, T29, L21 and T31). The
+T25 to T28), ``tenth_pass.rst`` (runs T30, L20, T29, L21 and T31), ``eleventh_pass.rst``
+(the chained operand latency measured, and sign-off with that bench). The
 pictures in
 ``pictures/`` show the placed top of run T9 (T11 to T14 start from that
 placement), the routed top of T29 and the routed lane of L12, drawn by
