@@ -42,7 +42,7 @@ the project's scripts on both final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | Lane L20: met, setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T29: met, setup +23.1 ps at SS, hold +1.1 ps at FF, every mode (SIGNOFF PASS). Flat across L20 and T29: met, setup +16.3 ps at SS, hold +1.1 ps at FF, every mode (`make flat-timing-check`) | L20, T29 |
+| Timing closed in every mode, SS with OCV, hold at FF | Lane L20: met, setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T29: met, setup +23.1 ps at SS, hold +1.1 ps at FF, every mode (the sign-off command's slack check passes; the verdict is SIGNOFF OPEN on the latency goals). Flat across L20 and T29: met, setup +16.3 ps at SS, hold +1.1 ps at FF, every mode (`make flat-timing-check`) | L20, T29 |
 | Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | core 527.2 ps with 71.4 ps of skew, AXI 484.7 ps with 17.6 ps, flat over all registers at SS; means 2.0 ps apart (`make clock-insertion-check`). Port register skew passes at sign-off | L20, T29 |
 | Idle standard-cell power at most 15% of full load | met: 11.7% (4.616 of 39.326 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L20, T29 |
 | Lane-0 scalar workload power at most 40% of full load | met: 22.7% (8.944 of 39.326 mW), same runs | L20, T29 |
