@@ -115,7 +115,8 @@ gap. The sizes are:
      - 1 or 2 slots
 
 The model leaves out B and routed B (and with them the register path and ``xb_*``), the second pipe,
-half-word masks (every load word is a full word, so a partial word never has to skip the bypass),
+half-word masks and with them the bypass of a low half alone (every load word and result is a full
+word),
 exceptions, the completion port and the load return buffer. Only the head of the issue queue takes
 part in a dispatch decision, so the entries behind it are left out. The pipe is folded from seven
 stages into two. The full size (three registers, three in-flight ops, a write queue of two) did not

@@ -414,10 +414,15 @@ Operand streams and collectors
 
 Streams A, B and C (only those the current operation uses) each walk slots 0 to
 ``nslots - 1``. A stream takes slot ``(v, p)`` from a bypass source that holds
-``(v, p)`` with a full-word valid in this cycle. Otherwise it reads the bank, but
-only when ``pending[v][p]`` is clear. A stream starts on the next operation in
-the cycle in which it takes the current one's last slot and reads its first
-slot in the next cycle, so a stream loses no cycle between operations.
+``(v, p)`` in this cycle with every half that the slot needs in this lane.
+Otherwise it reads the bank, but only when ``pending[v][p]`` is clear. Where the
+slot needs both halves and a source holds the low half alone, the stream takes
+that half at once into a new collector entry and stays on the slot. It then
+completes the same entry with the whole word from a bypass source, or from the
+bank once the pending bit is clear, and moves on. A stream starts on the next
+operation in the cycle in which it takes the current one's last slot and reads
+its first slot in the next cycle, so a stream loses no cycle between
+operations. The S stream takes whole words only.
 
 Each bank has one read port and an arbiter that grants one read per cycle with
 the priority A, B, C, S. Two streams that name the same register at the same
@@ -426,12 +431,14 @@ edge that ends ``t``) lands in its collector entry at the edge that ends
 ``t+1``. Streams that lose arbitration fall behind and are realigned in the
 collectors, so a conflict costs cycles but never a wrong slot.
 
-The collectors are queues of three entries for A, B, C and S, and the heads of
-A, B and C are the pipes' operand registers. Slot ``p`` issues when the heads it
-needs are present and the pipes are not held. With two pipes, pipe 0 takes the
+The collectors are queues of three entries for A, B, C and S, each entry with a
+present bit for each half, and the heads of A, B and C are the pipes' operand
+registers. Slot ``p`` issues when the heads it needs hold the halves of its
+active elements and the pipes are not held. With two pipes, pipe 0 takes the
 low element and pipe 1 the high element in one cycle. With one pipe, the pipe
-takes the low element and then the high one in the next cycle, and the low
-result waits in an assembly register until the high result completes the word.
+takes the low element once the low halves are present and then the high one
+once the high halves are, at the earliest in the next cycle, and the low result
+waits in an assembly register until the high result completes the word.
 A slot whose high element is inactive issues once. A slot with no active
 element in this lane (a routed-B operation gives every lane
 ``ceil(vl / 8)`` slots) still passes the pipe, with an empty mask, and writes
@@ -444,13 +451,18 @@ The bypass sources are:
 
 * the result word, valid only in the cycle in which it is complete in the
   result register (with one pipe, the cycle in which the high result arrives);
+* with one pipe, the low result of a slot whose high element is active, as a
+  low half alone, valid only in the cycle in which it is new in the result
+  register;
 * every entry of the result write queue, valid while the entry is in the queue;
-* the lane input register, when it holds a load word with both halves written
-  (mask ``11``), valid only in the cycle in which it is new.
+* the lane input register, valid only in the cycle in which it holds a new load
+  word.
 
-A word with one half written is never bypassed, and a stream that needs it waits
-for the bank. Because every valid lasts only as long as the word is new or
-queued, a result left in a held register is never mistaken for current data.
+Each source carries a valid for each half, which is the mask of the word (a
+result of a slot with one active element or a load word with one half written
+holds the low half alone). Because every valid lasts only as long as the word
+is new or queued, a result left in a held register is never mistaken for
+current data.
 
 A stream finds every result either in a bypass source or, once its pending bit
 is clear, in the bank. Every result enters the result write queue in the cycle
@@ -812,26 +824,30 @@ table follows the one-pipe lane as built.
    * - ``t``
      - High element into M1 at the end, slot popped from the collectors
    * - ``t+1`` to ``t+5``
-     - M2 to M7 of the high element. The low result is new in the result
-       register in ``t+5`` and goes to the assembly register at its end
+     - Pipe stages
    * - ``t+6``
-     - High result loaded into the result register at the end
+     - Low result in the result register. The bypass loads it into the low
+       half of a dependent's collector entry at the end, and it goes to the
+       assembly register
    * - ``t+7``
-     - Result word complete. The bypass loads a dependent's collector entry,
-       and the word enters the result write queue
+     - High result in the result register, word complete. The bypass loads
+       the word into the dependent's entry, and the word enters the result
+       write queue. The dependent's low element goes into M1 at the end
    * - ``t+8``
-     - Dependent operand at its collector head. Word written to its bank at
-       the end of the cycle when no load word or older entry takes the bank
+     - The dependent's high element goes into M1 at the end. Word written to
+       its bank at the end of the cycle when no load word or older entry takes
+       the bank
    * - ``t+9``
      - Pending bit clear, the bank holds the result
 
-A result word therefore reaches a dependent operand 8 cycles after the pipe
-takes the slot's last element (7 through the pipe, 1 through the bypass), and
-the same holds with two pipes. With one pipe the low element's result waits one
-cycle for the high one, so it reaches its dependent 9 cycles after it entered
-the pipe. A slot with one active element writes half a word, which is never
-bypassed, so its dependent waits for the bank write, the pending bit and a bank
-read, and gets the operand 11 cycles after the producer's.
+Each element's result therefore reaches a dependent operand register 8 cycles
+after the element entered its operand register (7 through the pipe, 1 through
+the bypass). The low half gets there in ``t+7`` and the high half in ``t+8``,
+so the dependent issues the slot in 8 cycles as well. With two pipes the word
+is complete in ``t+7`` and reaches the dependent in ``t+8``. A slot with one
+active element goes into the pipe at ``t`` and writes the low half alone, which
+the bypass offers in ``t+7``, so it also reaches its dependent 8 cycles after
+the producer's operand.
 
 The chaining run measures this latency at the ports. It issues a producer and
 its consumer back to back, each with one slot in every lane that takes part,
@@ -1246,23 +1262,22 @@ or below 28%. Power, IR drop and timing are judged at SS, 0.63 V and 100 C.
 Known misses and weaknesses
 ===========================
 
-* The chained operand latency misses its limit of 8 cycles in three ways. The
-  chaining run measures 9 cycles for a slot with both elements, 11 for a slot
-  with one active element and 13 for a routed B operand from such a slot.
+* A routed B operand misses the chained operand latency limit of 8 cycles.
+  The chaining run measures 11 cycles for a slot with both elements and 13 for
+  a slot with one active element. Direct operands A, B and C meet it at 8.
 * A chained routed B operand reaches its consumer 10 cycles after the pipe
   takes the producer slot's last element (11 after the low element with one
   pipe). The S queue register and the lanes' routed-B input register each add
   a cycle. Removing them makes the path from the result register through
   ``rd_*``, the register path and ``xb_*`` combinational across both levels,
   with the register path's handshake decided in the same cycle.
-* With one pipe the low element of a slot waits one cycle for the high element
-  before the word goes on, so its result reaches a dependent operand 9 cycles
-  after it entered the pipe and 2 cycles after it reached the result register.
-  Bypassing the low half alone needs collector entries with a present bit for
-  each half and a pipe that issues the low element from a half-present head.
-* A half-written result word is never bypassed, so a slot with one active
-  element (every scalar operation) reaches its dependent after 11 cycles, 13
-  through a routed B operand.
+* The S stream takes whole words only, since the register path may move the
+  high element of a slot to any place. A slot with one active element writes
+  the low half alone, so its routed reader waits for the bank write, the
+  pending bit and a bank read, two cycles more than from a full word.
+* With ``MADD_PIPES`` set to 2, which is not built, the workload run measures
+  7.97 multiply-adds per cycle against 8 and fails that check. The other runs
+  tried with two pipes (arithmetic, conflicts, chaining, scalar) pass.
 * A routed-B operation issues its slots at about 81% of the rate of a direct
   one, because the S reads that feed it lose bank arbitration to streams A and
   C.

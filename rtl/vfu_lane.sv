@@ -111,17 +111,20 @@ module vfu_lane
   slot_ref_t [STREAMS-1:0]            stream_location;
   logic [STREAMS-1:0]                 stream_request;
   logic [STREAMS-1:0]                 stream_take;
+  logic [STREAMS-1:0]                 stream_refill;
   logic [STREAMS-1:0]                 stream_take_now;
+  logic [STREAMS-1:0][1:0]            stream_halves;
+  logic [STREAMS-1:0][1:0]            stream_last_mask;
   logic [STREAMS-1:0][63:0]           stream_word;
   logic [STREAMS-1:0]                 stream_done;
   logic [STREAMS-1:0]                 collector_pop;
   logic [STREAMS-1:0][63:0]           collector_head;
-  logic [STREAMS-1:0]                 collector_valid;
+  logic [STREAMS-1:0][1:0]            collector_present;
   logic [STREAMS-1:0]                 collector_full;
   logic [STREAMS-1:0][1:0]            collector_count;
 
   // BYPASS SOURCES
-  logic [BYPASS_SOURCES-1:0]          bypass_valid;
+  logic [BYPASS_SOURCES-1:0][1:0]     bypass_halves;
   slot_ref_t [BYPASS_SOURCES-1:0]     bypass_location;
   logic [BYPASS_SOURCES-1:0][63:0]    bypass_data;
 
@@ -149,6 +152,7 @@ module vfu_lane
   logic [4:0]                         arith_pending_vreg;
   logic [7:0]                         arith_pending_slots;
   logic [3:0]                         arith_slots;
+  logic [1:0]                         arith_last_mask;
   logic                               arith_routed;
   logic                               s_job_room;
   logic                               arith_waiting;
@@ -167,6 +171,7 @@ module vfu_lane
     .stream_start_o(stream_start[STREAM_C:STREAM_A]),
     .stream_vreg_o(stream_vreg[STREAM_C:STREAM_A]),
     .stream_slots_o(arith_slots),
+    .stream_last_mask_o(arith_last_mask),
     .stream_self_o(stream_self[STREAM_C:STREAM_A]),
     .routed_o(arith_routed),
     .next_valid_o(arith_waiting),
@@ -181,7 +186,7 @@ module vfu_lane
     .xb_data_i(xb_data_i),
     .xb_take_o(xb_take),
     .xb_word_o(xb_word),
-    .head_present_i(collector_valid[STREAM_C:STREAM_A]),
+    .head_present_i(collector_present[STREAM_C:STREAM_A]),
     .operand_i(collector_head[STREAM_C:STREAM_A]),
     .pop_o(collector_pop[STREAM_C:STREAM_A]),
     .hold_i(hold),
@@ -199,6 +204,9 @@ module vfu_lane
   assign stream_slots[STREAM_A] = arith_slots;
   assign stream_slots[STREAM_B] = arith_slots;
   assign stream_slots[STREAM_C] = arith_slots;
+  assign stream_last_mask[STREAM_A] = arith_last_mask;
+  assign stream_last_mask[STREAM_B] = arith_last_mask;
+  assign stream_last_mask[STREAM_C] = arith_last_mask;
   assign stream_routed[STREAM_A] = 1'b0;
   assign stream_routed[STREAM_B] = arith_routed;
   assign stream_routed[STREAM_C] = 1'b0;
@@ -224,6 +232,7 @@ module vfu_lane
   );
 
   assign stream_routed[STREAM_S] = 1'b0;
+  assign stream_last_mask[STREAM_S] = 2'b11;
 
   // PENDING BITS
   logic [2:0]      clear;
@@ -253,8 +262,11 @@ module vfu_lane
   assign stream_room[STREAM_C] = !collector_full[STREAM_C] || collector_pop[STREAM_C];
   assign stream_room[STREAM_S] = !collector_full[STREAM_S];
 
+  // Stores and routed reads send whole words, so only A, B and C take halves.
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    vfu_lane_stream u_stream (
+    vfu_lane_stream #(
+      .HALF_TAKES(s != STREAM_S)
+    ) u_stream (
       .clk(lane_clk),
       .rst_n(rst_n),
       .start_i(stream_start[s]),
@@ -262,9 +274,10 @@ module vfu_lane
       .start_slots_i(stream_slots[s]),
       .start_self_i(stream_self[s]),
       .start_routed_i(stream_routed[s]),
+      .start_last_mask_i(stream_last_mask[s]),
       .room_i(stream_room[s]),
       .pending_row_i(stream_pending[s]),
-      .bypass_valid_i(bypass_valid),
+      .bypass_halves_i(bypass_halves),
       .bypass_location_i(bypass_location),
       .bypass_data_i(bypass_data),
       .grant_i(stream_grant[s]),
@@ -275,7 +288,9 @@ module vfu_lane
       .location_o(stream_location[s]),
       .request_o(stream_request[s]),
       .take_o(stream_take[s]),
+      .refill_o(stream_refill[s]),
       .take_now_o(stream_take_now[s]),
+      .take_halves_o(stream_halves[s]),
       .take_word_o(stream_word[s]),
       .done_o(stream_done[s])
     );
@@ -314,19 +329,21 @@ module vfu_lane
       .clk(collector_clk),
       .rst_n(rst_n),
       .take_i(stream_take[s]),
+      .refill_i(stream_refill[s]),
       .take_now_i(stream_take_now[s]),
+      .take_halves_i(stream_halves[s]),
       .take_word_i(stream_word[s]),
       .take_bank_i(bank_of(stream_location[s])),
       .bank_data_i(read_data),
       .pop_i(collector_pop[s]),
       .head_o(collector_head[s]),
-      .head_valid_o(collector_valid[s]),
+      .head_present_o(collector_present[s]),
       .full_o(collector_full[s]),
       .count_o(collector_count[s])
     );
   end
 
-  assign rd_valid_o = collector_valid[STREAM_S];
+  assign rd_valid_o = &collector_present[STREAM_S];
   assign rd_data_o = collector_head[STREAM_S];
 
   // MULTIPLY-ADD PIPES
@@ -390,9 +407,9 @@ module vfu_lane
   end
 
   // RESULT REGISTER
-  logic    result_push;
-  result_t result_word;
-  logic    result_bypass;
+  logic       result_push;
+  result_t    result_word;
+  logic [1:0] result_bypass;
 
   vfu_lane_result u_result (
     .clk(lane_clk),
@@ -405,10 +422,10 @@ module vfu_lane
     .flags_i(result_flags),
     .push_o(result_push),
     .word_o(result_word),
-    .bypass_valid_o(result_bypass)
+    .bypass_halves_o(result_bypass)
   );
 
-  assign bypass_valid[BYPASS_RESULT] = result_bypass;
+  assign bypass_halves[BYPASS_RESULT] = result_bypass;
   assign bypass_location[BYPASS_RESULT] = result_word.dest;
   assign bypass_data[BYPASS_RESULT] = result_word.data;
 
@@ -430,7 +447,7 @@ module vfu_lane
     .write_halves_o(write_halves),
     .clear_o(clear),
     .clear_location_o(clear_location),
-    .bypass_valid_o(bypass_valid[BYPASS_INPUT:BYPASS_QUEUE]),
+    .bypass_halves_o(bypass_halves[BYPASS_INPUT:BYPASS_QUEUE]),
     .bypass_location_o(bypass_location[BYPASS_INPUT:BYPASS_QUEUE]),
     .bypass_data_o(bypass_data[BYPASS_INPUT:BYPASS_QUEUE]),
     .lx_valid_o(lx_valid_o),

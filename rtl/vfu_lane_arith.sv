@@ -18,6 +18,7 @@ module vfu_lane_arith
   output logic [2:0]                         stream_start_o,
   output logic [2:0][4:0]                    stream_vreg_o,
   output logic [3:0]                         stream_slots_o,
+  output logic [1:0]                         stream_last_mask_o,
   output logic [2:0]                         stream_self_o,
   output logic                               routed_o,
   output logic                               next_valid_o,    // an op waits to become current
@@ -38,7 +39,7 @@ module vfu_lane_arith
   output logic [63:0]                        xb_word_o,
 
   // COLLECTOR HEADS
-  input  logic [2:0]                         head_present_i,
+  input  logic [2:0][1:0]                    head_present_i,
   input  logic [2:0][63:0]                   operand_i,
   output logic [2:0]                         pop_o,
 
@@ -154,6 +155,8 @@ module vfu_lane_arith
   assign stream_self_o[STREAM_B] = next_q.vb == next_q.vd;
   assign stream_self_o[STREAM_C] = next_q.vc == next_q.vd;
   assign stream_slots_o = next_q.nslots;
+  assign stream_last_mask_o[0] = element_active(3'(next_q.nslots - 4'd1), lane_id_i, 1'b0, next_q.vl);
+  assign stream_last_mask_o[1] = element_active(3'(next_q.nslots - 4'd1), lane_id_i, 1'b1, next_q.vl);
   assign routed_o = next_q.routed_b;
   assign next_valid_o = next_valid_q;
 
@@ -215,10 +218,24 @@ module vfu_lane_arith
   assign low_active = element_active(slot_q, lane_id_i, 1'b0, current.vl);
   assign high_active = element_active(slot_q, lane_id_i, 1'b1, current.vl);
 
+  // With one pipe the low element issues as soon as the low halves are in,
+  // which a chained operand can be a cycle before its high half.
+  logic [2:0] operand_in;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      if (MADD_PIPES == 1) begin
+        operand_in[s] = half_q ? head_present_i[s][1] : head_present_i[s][0];
+      end else begin
+        operand_in[s] = head_present_i[s][0] && (head_present_i[s][1] || !high_active);
+      end
+    end
+  end
+
   assign ready = issue_valid_q[0]
-                 && head_present_i[STREAM_A]
-                 && (head_present_i[STREAM_B] || !current.uses_b)
-                 && (head_present_i[STREAM_C] || !current.uses_c);
+                 && operand_in[STREAM_A]
+                 && (operand_in[STREAM_B] || !current.uses_b)
+                 && (operand_in[STREAM_C] || !current.uses_c);
   assign fire = ready && !hold_i;
 
   if (MADD_PIPES == 1) begin : g_one_pipe

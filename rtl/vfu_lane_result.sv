@@ -17,7 +17,7 @@ module vfu_lane_result
   // RESULT WORD
   output logic                          push_o,
   output result_t                       word_o,
-  output logic                          bypass_valid_o
+  output logic [1:0]                    bypass_halves_o
 );
 
   // NEW RESULT
@@ -42,6 +42,7 @@ module vfu_lane_result
   logic [4:0]  low_flags;
   logic [4:0]  high_flags;
   logic        word_done;
+  logic        low_early;
 
   if (MADD_PIPES == 1) begin : g_one_pipe
     logic [31:0] low_result_q;
@@ -55,20 +56,24 @@ module vfu_lane_result
     end
 
     assign word_done = tag_i.half || !tag_i.mask[1];
+    assign low_early = fresh && !tag_i.half && tag_i.mask[1];
     assign low_result = tag_i.half ? low_result_q : result_i[0];
     assign low_flags = tag_i.half ? low_flags_q : flags_i[0];
     assign high_result = result_i[0];
     assign high_flags = flags_i[0];
   end else begin : g_two_pipes
     assign word_done = 1'b1;
+    assign low_early = 1'b0;
     assign low_result = result_i[0];
     assign low_flags = flags_i[0];
     assign high_result = result_i[1];
     assign high_flags = flags_i[1];
   end
 
+  // The low result of a full slot is offered to the bypass on its own, one
+  // cycle before the word.
   assign push_o = fresh && word_done;
-  assign bypass_valid_o = push_o && tag_i.mask == 2'b11;
+  assign bypass_halves_o = push_o ? tag_i.mask : {1'b0, low_early};
 
   // FLAG SUMMARY
   // Elements arrive in ascending order, so the first fault seen is the lowest.

@@ -28,7 +28,7 @@ module vfu_lane_write
   output slot_ref_t [2:0]                         clear_location_o,
 
   // BYPASS SOURCES (queue entries, then the lane input register)
-  output logic [WRITE_QUEUE_DEPTH:0]              bypass_valid_o,
+  output logic [WRITE_QUEUE_DEPTH:0][1:0]         bypass_halves_o,
   output slot_ref_t [WRITE_QUEUE_DEPTH:0]         bypass_location_o,
   output logic [WRITE_QUEUE_DEPTH:0][63:0]        bypass_data_o,
 
@@ -173,14 +173,13 @@ module vfu_lane_write
   assign clear_location_o[2] = entry_q[1].dest;
 
   // BYPASS SOURCES
-  // Partial words are never forwarded, so their readers wait for the bank.
   always_comb begin
     for (int k = 0; k < WRITE_QUEUE_DEPTH; k++) begin
-      bypass_valid_o[k] = valid_q[k] && entry_q[k].mask == 2'b11;
+      bypass_halves_o[k] = valid_q[k] ? entry_q[k].mask : 2'b00;
       bypass_location_o[k] = entry_q[k].dest;
       bypass_data_o[k] = entry_q[k].data;
     end
-    bypass_valid_o[WRITE_QUEUE_DEPTH] = input_valid_q && input_mask_q == 2'b11;
+    bypass_halves_o[WRITE_QUEUE_DEPTH] = input_valid_q ? input_mask_q : 2'b00;
     bypass_location_o[WRITE_QUEUE_DEPTH] = input_location_q;
     bypass_data_o[WRITE_QUEUE_DEPTH] = input_data_q;
   end
