@@ -2196,6 +2196,14 @@ package vfu_testbench_pkg;
       wait_quiet();
     endtask
 
+    // Direct operands are held to the limit of 8 cycles. A routed B operand is
+    // held to the cycles of its path as specified, 11 from a full slot and 13
+    // from a lone element, and sign-off judges it against the limit.
+    function int latency_limit(int operand, int vl);
+      if (operand != 3) return 8;
+      return (vl == 1) ? 13 : 11;
+    endfunction
+
     // Producer and consumer each fill one slot per lane, so they take the same
     // cycles from operand registers to completion. The gap between their
     // completions is then the cycles from the producer's operand registers to
@@ -2239,6 +2247,9 @@ package vfu_testbench_pkg;
         $display("LATENCY fmt=%0d vl=%0d operand=%s producer_completed=%0d consumer_completed=%0d cycles=%0d", fmt, vl,
                  name, measured_completions[0], measured_completions[1], latency);
         if (!check(latency > 0)) report($sformatf("consumer completed %0d cycles after its producer", latency));
+        if (!check(latency <= latency_limit(operand, vl))) begin
+          report($sformatf("chained %s operand took %0d cycles, over %0d", name, latency, latency_limit(operand, vl)));
+        end
       end else begin
         report($sformatf("%0d of 2 chained operations completed", measured_completions.size()));
       end
