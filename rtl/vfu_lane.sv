@@ -262,7 +262,8 @@ module vfu_lane
   assign stream_room[STREAM_C] = !collector_full[STREAM_C] || collector_pop[STREAM_C];
   assign stream_room[STREAM_S] = !collector_full[STREAM_S];
 
-  // Stores and routed reads send whole words, so only A, B and C take halves.
+  // Stores and the register path move whole words, so S never takes a half
+  // and B takes one only while it reads the banks.
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     vfu_lane_stream #(
       .HALF_TAKES(s != STREAM_S)

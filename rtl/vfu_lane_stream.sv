@@ -109,7 +109,7 @@ module vfu_lane_stream
 
   assign needed = slot_q == last_q ? last_mask_q : 2'b11;
   assign covered = match_full || (HALF_TAKES && needed == 2'b01 && match_low);
-  assign half_take = HALF_TAKES && needed == 2'b11 && match_low && !match_full;
+  assign half_take = HALF_TAKES && !routed_q && needed == 2'b11 && match_low && !match_full;
 
   // REQUEST
   // The op's own destination holds its old value until the op writes it, so
