@@ -414,15 +414,16 @@ Operand streams and collectors
 
 Streams A, B and C (only those the current operation uses) each walk slots 0 to
 ``nslots - 1``. A stream takes slot ``(v, p)`` from a bypass source that holds
-``(v, p)`` in this cycle with every half that the slot needs in this lane.
-Otherwise it reads the bank, but only when ``pending[v][p]`` is clear. Where the
-slot needs both halves and a source holds the low half alone, the stream takes
-that half at once into a new collector entry and stays on the slot. It then
-completes the same entry with the whole word from a bypass source, or from the
-bank once the pending bit is clear, and moves on. A stream starts on the next
-operation in the cycle in which it takes the current one's last slot and reads
-its first slot in the next cycle, so a stream loses no cycle between
-operations. The S stream takes whole words only.
+``(v, p)`` in this cycle with every half that the slot needs in this lane (a
+whole word where the slot has no active element here). Otherwise it reads the
+bank, but only when ``pending[v][p]`` is clear. Where the slot needs both
+halves and a source holds the low half alone, the stream takes that half at
+once into a new collector entry and stays on the slot. It then completes the
+same entry with the whole word from a bypass source, or from the bank once the
+pending bit is clear, and moves on. A stream starts on the next operation in
+the cycle in which it completes the current one's last slot and reads its first
+slot in the next cycle, so a stream loses no cycle between operations. The S
+stream, and B while it takes routed words, take whole words only.
 
 Each bank has one read port and an arbiter that grants one read per cycle with
 the priority A, B, C, S. Two streams that name the same register at the same
@@ -450,7 +451,8 @@ Bypass
 The bypass sources are:
 
 * the result word, valid only in the cycle in which it is complete in the
-  result register (with one pipe, the cycle in which the high result arrives);
+  result register (with one pipe, the cycle in which the high result arrives,
+  or the low one where the high element is inactive);
 * with one pipe, the low result of a slot whose high element is active, as a
   low half alone, valid only in the cycle in which it is new in the result
   register;
@@ -458,9 +460,10 @@ The bypass sources are:
 * the lane input register, valid only in the cycle in which it holds a new load
   word.
 
-Each source carries a valid for each half, which is the mask of the word (a
-result of a slot with one active element or a load word with one half written
-holds the low half alone). Because every valid lasts only as long as the word
+Each source carries a valid for each half. For the result word, a queue entry
+and a load word this is the mask of the word, so a result of a slot with one
+active element or a load word with one half written holds the low half alone.
+The early low result holds the low half alone. Because every valid lasts only as long as the word
 is new or queued, a result left in a held register is never mistaken for
 current data.
 
@@ -1264,7 +1267,19 @@ Known misses and weaknesses
 
 * A routed B operand misses the chained operand latency limit of 8 cycles.
   The chaining run measures 11 cycles for a slot with both elements and 13 for
-  a slot with one active element. Direct operands A, B and C meet it at 8.
+  a slot with one active element. Direct operands A, B and C meet it at 8 where
+  producer and consumer have the same length.
+* A consumer that is longer than its producer waits longer where the
+  producer's slot in a lane has only its low element active and the consumer
+  needs both halves. The low half arrives in 8 cycles, but the high half (the
+  register's old contents) waits for the bank write, the pending bit and a bank
+  read, because pending bits cover whole slots. The chaining run measures
+  this with producers of 1, 3 and 7 elements and consumers one element longer
+  (``FIGURE chained_longer_consumer_latency``). With one pipe the consumer
+  completes 10 cycles after the producer (11 after a producer of one
+  element), and with two pipes, which are not built, 11. The RTL of aa62d86,
+  which had no bypass of a low half, gives 11 and 12 in the same run. A
+  pending bit for each half would remove the wait.
 * A chained routed B operand reaches its consumer 10 cycles after the pipe
   takes the producer slot's last element (11 after the low element with one
   pipe). The S queue register and the lanes' routed-B input register each add

@@ -28,6 +28,7 @@ package vfu_testbench_pkg;
   // CHAINED LATENCY
   // One slot per lane: a lone low element, a full slot in lane 0, a full slot in every lane
   localparam int LATENCY_LENGTHS [3] = '{1, 2, 8};
+  localparam int LONGER_LENGTHS [3] = '{1, 3, 7};     // producer ends on a lone low element
 
   // BEAT RETURN ORDERS
   localparam int ORDER_IN_ORDER = 0;
@@ -2198,8 +2199,15 @@ package vfu_testbench_pkg;
 
     // Direct operands are held to the limit of 8 cycles. A routed B operand is
     // held to the cycles of its path as specified, 11 from a full slot and 13
-    // from a lone element, and sign-off judges it against the limit.
-    function int latency_limit(int operand, int vl);
+    // from a lone element, and sign-off judges it against the limit. A consumer
+    // one element longer than its producer waits for the old high half of the
+    // producer's last slot, 10 cycles with one pipe (11 from a lone element)
+    // and 11 with two.
+    function int latency_limit(int operand, int vl, int consumer_vl);
+      if (consumer_vl != vl) begin
+        if (vfu_pkg::MADD_PIPES == 2 || vl == 1) return 11;
+        return 10;
+      end
       if (operand != 3) return 8;
       return (vl == 1) ? 13 : 11;
     endfunction
@@ -2208,7 +2216,7 @@ package vfu_testbench_pkg;
     // cycles from operand registers to completion. The gap between their
     // completions is then the cycles from the producer's operand registers to
     // the consumer's, which the specification limits to 8.
-    task chain_latency(input logic fmt, input int vl, input int operand, output int latency);
+    task chain_latency(input logic fmt, input int vl, input int operand, input int consumer_vl, output int latency);
       issue_item_t producer;
       issue_item_t consumer;
       operation_t op;
@@ -2216,8 +2224,8 @@ package vfu_testbench_pkg;
 
       case (operand)
         0: begin
-          op = make_arith(OPCODE_VMADD, fmt, 25, 24, 5, 6, vl);
-          name = "a";
+          op = make_arith(OPCODE_VMADD, fmt, 25, 24, 5, 6, consumer_vl);
+          name = (consumer_vl == vl) ? "a" : "a_longer";
         end
         1: begin
           op = make_arith(OPCODE_VMADD, fmt, 25, 5, 24, 6, vl);
@@ -2244,11 +2252,12 @@ package vfu_testbench_pkg;
       latency = 0;
       if (check(measured_completions.size() == 2)) begin
         latency = measured_completions[1] - measured_completions[0];
-        $display("LATENCY fmt=%0d vl=%0d operand=%s producer_completed=%0d consumer_completed=%0d cycles=%0d", fmt, vl,
-                 name, measured_completions[0], measured_completions[1], latency);
+        $display("LATENCY fmt=%0d vl=%0d consumer_vl=%0d operand=%s producer_completed=%0d consumer_completed=%0d cycles=%0d",
+                 fmt, vl, consumer_vl, name, measured_completions[0], measured_completions[1], latency);
         if (!check(latency > 0)) report($sformatf("consumer completed %0d cycles after its producer", latency));
-        if (!check(latency <= latency_limit(operand, vl))) begin
-          report($sformatf("chained %s operand took %0d cycles, over %0d", name, latency, latency_limit(operand, vl)));
+        if (!check(latency <= latency_limit(operand, vl, consumer_vl))) begin
+          report($sformatf("chained %s operand took %0d cycles, over %0d", name, latency,
+                           latency_limit(operand, vl, consumer_vl)));
         end
       end else begin
         report($sformatf("%0d of 2 chained operations completed", measured_completions.size()));
@@ -2260,6 +2269,7 @@ package vfu_testbench_pkg;
       int latency;
       int direct_worst;
       int routed_worst;
+      int longer_worst;
 
       cycle_limit = 30000;
       start_run();
@@ -2276,7 +2286,7 @@ package vfu_testbench_pkg;
       for (int fmt = 0; fmt < 2; fmt++) begin
         foreach (LATENCY_LENGTHS[i]) begin
           for (int operand = 0; operand < 4; operand++) begin
-            chain_latency(1'(fmt), LATENCY_LENGTHS[i], operand, latency);
+            chain_latency(1'(fmt), LATENCY_LENGTHS[i], operand, LATENCY_LENGTHS[i], latency);
             if (operand == 3 && latency > routed_worst) routed_worst = latency;
             if (operand != 3 && latency > direct_worst) direct_worst = latency;
           end
@@ -2284,6 +2294,14 @@ package vfu_testbench_pkg;
       end
       $display("FIGURE chained_operand_latency %0d", direct_worst);
       $display("FIGURE chained_routed_b_latency %0d", routed_worst);
+
+      // consumer one element longer than its producer
+      longer_worst = 0;
+      foreach (LONGER_LENGTHS[i]) begin
+        chain_latency(1'b0, LONGER_LENGTHS[i], 0, LONGER_LENGTHS[i] + 1, latency);
+        if (latency > longer_worst) longer_worst = latency;
+      end
+      $display("FIGURE chained_longer_consumer_latency %0d", longer_worst);
 
       // a dependent chain keeps the rate of independent operations
       for (int fmt = 0; fmt < 2; fmt++) begin
