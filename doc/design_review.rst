@@ -3,10 +3,11 @@ Kelso-VFU design review
 ==========================
 
 The plan was reviewed twice against the requirements by working concrete cases
-through it. Every fault below comes with the case that shows it. The fix is the
-rule now in the specification, and the cover is the testbench run (``+test=NAME``),
-Murphi model or script that checks it. Covers marked "not yet run" exist but
-have no result yet, and count as open.
+through it, and a later change to the lane's bypass once more. Every fault below
+comes with the case that shows it. The fix is the rule now in the specification,
+and the cover is the testbench run (``+test=NAME``), Murphi model or script that
+checks it. Covers marked "not yet run" exist but have no result yet, and count
+as open.
 
 First review
 ============
@@ -272,3 +273,51 @@ cases.
      - ``ld_ready_o`` is low while buffered beats drain, and a buffered beat's
        latency counts from its predecessor's departure.
      - ``+test=loads``
+
+Review of the low-half bypass
+=============================
+
+The lane's bypass of a low half alone (62ad2d1) changes the collectors, the
+bypass sources and the pipe issue rule, so it was taken through the same kind
+of cases, in simulation where marked and otherwise by reasoning. No case gave a
+wrong operand, a deadlock or a lost collector entry in the lane as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - H1
+     - A routed B walk that met a low-half source for its register took the
+       routed word and entered the refill state, which it never left, and
+       requested bank reads for the rest of the operation. Shown with the stream
+       module alone. In the lane a routed operand's register has no writer in
+       flight, so no sequence was found that reaches it.
+     - low
+     - A stream takes a half only while it reads the banks (0b200b1).
+     - None at lane level, since the lane cannot reach the case. The module
+       case was not kept.
+   * - H2
+     - A producer of 7 elements and a consumer of 8: the consumer's last slot
+       in lane 3 gets the low half in 8 cycles, but the high half is the
+       register's old contents and waits for the bank write, the pending bit
+       and a bank read. The consumer completes 10 cycles after the producer
+       (simulated).
+     - medium
+     - None yet. Pending bits cover whole slots, and one bit for each half
+       would remove the wait. Listed under known misses in the specification.
+     - ``+test=chaining`` (``chained_longer_consumer_latency``, held to the
+       specified 10 and 11 cycles)
+   * - H3
+     - The specification said a stream starts its next operation when it takes
+       the last slot, and that a source's half valids are always the word's
+       mask. After a half take on the last slot the start waits for the refill,
+       and the early low result carries the low half alone on a full word.
+     - low
+     - The specification's streams and bypass sections were corrected.
+     - none (text)
+

@@ -381,7 +381,7 @@ operation has set its pending bits.
 The arith engine holds a next-op register and an issue queue of two operations
 whose slots go to the pipes. An operation waits in the next-op register while
 the streams finish the current operation. Each of its streams starts as soon as
-the same stream has taken the current operation's last slot, and the operation
+the same stream has completed the current operation's last slot, and the operation
 becomes current once all its streams have started. A chained operation
 therefore never keeps the streams of the operation behind it from reading
 ahead.
