@@ -588,6 +588,80 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0 from the router, 0 at sign-off
      - 3,583.3 (cells of the top alone)
+   * - L22
+     - ``vfu_lane``
+     - 02b0321, in a clone with an empty build folder
+     - ``make signoff``, full sign-off run; netlist and DEF equal L20's.
+       The run failed the record check alone, since the figures of the new
+       chaining bench landed in ``runs/signoff.csv`` one commit later
+       (3d92cad)
+     - +16.4
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 3,531.2
+   * - T32
+     - ``kelso_vfu``
+     - 02b0321, on the views of L22
+     - the same ``make signoff`` (2 h 44 min); netlist and DEF equal T29's.
+       Record check failed as for L22, and the levels check with it, since
+       the lane's report said FAIL; goals open (11 and 13 cycles); every
+       project check passes. A second ``make signoff`` in the same clone at
+       aa62d86 was cut off with the machine before any result
+     - +23.1
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 3,583.3 (cells of the top alone)
+   * - L23
+     - ``vfu_lane``
+     - aa62d86, in a clone with an empty build folder
+     - detailed routing, stopped when 62ad2d1 changed the lane
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - L24
+     - ``vfu_lane``
+     - 62ad2d1 (low-half bypass), in a clone with an empty build folder
+     - detailed routing (20%), stopped when the review's fault H1 changed the
+       stream again; global route +2.2 ps setup, +6.1 ps hold after repair
+       (see ``twelfth_pass.rst``)
+     - +2.2 (global route)
+     - 0
+     - +6.1 (global route)
+     - not read
+     - not routed
+     - not read
+   * - L25
+     - ``vfu_lane``
+     - 0b200b1 (low-half bypass), in a clone with an empty build folder
+     - ``make signoff`` to GDS and views, full sign-off run; SIGNOFF PASS,
+       27 checks, in the record run on the same databases with the bench
+       of a5add6f (see ``twelfth_pass.rst``)
+     - +5.6
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 3,407.1
+   * - T33
+     - ``kelso_vfu``
+     - 0b200b1, on the views of L25
+     - the same ``make signoff`` (2 h 43 min for both levels); SIGNOFF OPEN,
+       28 checks passed, the routed-B latency goal open (13 cycles), in the
+       record run. Flat setup -22.4 ps at SS and flat core clock skew
+       110.7 ps miss; every other project check passes
+     - +14.1
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 3,638.2 (cells of the top alone)
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
@@ -599,14 +673,16 @@ sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
 ``seventh_pass.rst`` (runs L17, T20 and T21), ``eighth_pass.rst`` (runs
 T22 and T23, cut off, and L18 and T24), ``ninth_pass.rst`` (runs L19 and
 T25 to T28), ``tenth_pass.rst`` (runs T30, L20, T29, L21 and T31), ``eleventh_pass.rst``
-(the chained operand latency measured, and sign-off with that bench). The
+(the chained operand latency measured, and sign-off with that bench),
+``twelfth_pass.rst`` (the low-half bypass, runs L22 to L25, T32 and T33). The
 pictures in
 ``pictures/`` show the placed top of run T9 (T11 to T14 start from that
-placement), the routed top of T29 and the routed lane of L12, drawn by
+placement), the routed top of T33 and the routed lane of L25, drawn by
 ``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
 lane's threshold-voltage flavours, so its layout is that of L12, and the
 picture drawn from L16's final database is the same file byte for byte.
 The placed lane is that of L8. The routed tops of T13, T17, T19, T21, T24 and T28 are in
 the history of ``pictures/kelso_vfu_routed.png``; T19 swaps cells in place
 on T18's layout, and its picture is T18's byte for byte. L17's databases
-are L16's, so the lane's picture stands.
+are L16's. The routed top of T29 and the routed lane of L12 (the lane's
+layout up to L22) are in the history of the same files.

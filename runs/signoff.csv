@@ -3,7 +3,8 @@ kelso_vfu,bench_axi_output_changes_checked,463
 kelso_vfu,bench_axi_reset_waiting_operations,8
 kelso_vfu,bench_chained_dispatch_interval_fmt0,16
 kelso_vfu,bench_chained_dispatch_interval_fmt1,16
-kelso_vfu,bench_chained_operand_latency,11
+kelso_vfu,bench_chained_longer_consumer_latency,11
+kelso_vfu,bench_chained_operand_latency,8
 kelso_vfu,bench_chained_routed_b_latency,13
 kelso_vfu,bench_checks,16721
 kelso_vfu,bench_cycles,1414
@@ -14,29 +15,30 @@ kelso_vfu,bench_load_beat_latency_max_in_order,3
 kelso_vfu,bench_madd_pipes_per_lane,1
 kelso_vfu,bench_madds_per_cycle,4
 kelso_vfu,bench_routed_b_madds_per_cycle,3.88
-kelso_vfu,bench_scalar_end_ns,1582.43
+kelso_vfu,bench_scalar_end_ns,1529.51
 kelso_vfu,bench_scalar_start_ns,388.786
 kelso_vfu,bench_workload_dispatch_interval,16
 kelso_vfu,bench_workload_end_ns,1338.99
 kelso_vfu,bench_workload_start_ns,369.97
-kelso_vfu,cell_area_um2,3583.25
-kelso_vfu,core_area_um2,51539.7
-kelso_vfu,die_area_um2,52206.9
+kelso_vfu,cell_area_um2,3638.19
+kelso_vfu,core_area_um2,50633.2
+kelso_vfu,die_area_um2,51292.9
 kelso_vfu,excepted_endpoints,0
 kelso_vfu,exceptions,6
-kelso_vfu,hold_slack_ns,0.001077
+kelso_vfu,hold_slack_ns,0.002796
 kelso_vfu,madd_rate_vs_plan,1
 kelso_vfu,period_ns,1.176
-kelso_vfu,power_mw,68.734
-kelso_vfu,setup_slack_ns,0.023071
+kelso_vfu,power_mw,68.1478
+kelso_vfu,setup_slack_ns,0.0141
 kelso_vfu,synth_cells,19832
 kelso_vfu,timed_endpoints,22871
-kelso_vfu,wire_length_um,292525
+kelso_vfu,wire_length_um,295112
 vfu_lane,bench_axi_output_changes_checked,463
 vfu_lane,bench_axi_reset_waiting_operations,8
 vfu_lane,bench_chained_dispatch_interval_fmt0,16
 vfu_lane,bench_chained_dispatch_interval_fmt1,16
-vfu_lane,bench_chained_operand_latency,11
+vfu_lane,bench_chained_longer_consumer_latency,11
+vfu_lane,bench_chained_operand_latency,8
 vfu_lane,bench_chained_routed_b_latency,13
 vfu_lane,bench_checks,16721
 vfu_lane,bench_cycles,1414
@@ -47,20 +49,20 @@ vfu_lane,bench_load_beat_latency_max_in_order,3
 vfu_lane,bench_madd_pipes_per_lane,1
 vfu_lane,bench_madds_per_cycle,4
 vfu_lane,bench_routed_b_madds_per_cycle,3.88
-vfu_lane,bench_scalar_end_ns,1582.43
+vfu_lane,bench_scalar_end_ns,1529.51
 vfu_lane,bench_scalar_start_ns,388.786
 vfu_lane,bench_workload_dispatch_interval,16
 vfu_lane,bench_workload_end_ns,1338.99
 vfu_lane,bench_workload_start_ns,369.97
-vfu_lane,cell_area_um2,3531.22
-vfu_lane,core_area_um2,7678.41
-vfu_lane,die_area_um2,7762.98
+vfu_lane,cell_area_um2,3407.08
+vfu_lane,core_area_um2,7505.78
+vfu_lane,die_area_um2,7589.18
 vfu_lane,excepted_endpoints,0
 vfu_lane,exceptions,6
-vfu_lane,hold_slack_ns,0.001463
+vfu_lane,hold_slack_ns,0.00154
 vfu_lane,period_ns,1.176
-vfu_lane,power_mw,14.7023
-vfu_lane,setup_slack_ns,0.016415
-vfu_lane,synth_cells,25799
-vfu_lane,timed_endpoints,18531
-vfu_lane,wire_length_um,179601
+vfu_lane,power_mw,14.5099
+vfu_lane,setup_slack_ns,0.005566
+vfu_lane,synth_cells,24589
+vfu_lane,timed_endpoints,18657
+vfu_lane,wire_length_um,170735

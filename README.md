@@ -8,60 +8,62 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T29](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T33](runs/pictures/kelso_vfu_routed.png)
 
-The design is not signed off. The lane gives SIGNOFF PASS. The top meets
-every check of the sign-off command but one, the chained operand latency,
-which the chaining run measures since 02b0321 and two goals in
-`signoff/kelso_vfu.toml` hold to the specification's 8 cycles. Both goals
-stand open in `signoff/pending`, so the top's verdict is SIGNOFF OPEN.
-Every project check passes. The figures come from one `make signoff` from
-a clean checkout with an empty build folder (runs L20 and T29, flow of
-bc42406, `runs/tenth_pass.rst`), and from sign-off runs with the bench of
-02b0321 on the same databases (`runs/eleventh_pass.rst`):
+The design is not signed off. Since 62ad2d1 the lane bypasses the low half
+of a result alone, and a result reaches a dependent A, B or C operand in 8
+cycles, within the specification's limit (11 before). One `make signoff`
+of 0b200b1 from a clean checkout with an empty build folder (runs L25 and
+T33, `runs/twelfth_pass.rst`) and sign-off runs with the bench of a5add6f
+on the same databases give:
 
-- The lane, run L20, gives SIGNOFF PASS (27 checks passed), setup +16.4 ps
-  at SS and hold +1.5 ps at FF.
-- The top, run T29 (RTL of dde91f4, flow of bc42406, on L20's views),
-  meets setup (+23.1 ps at SS) and hold (+1.1 ps at FF) in every mode.
-  With the bench of 02b0321 its verdict is SIGNOFF OPEN: 28 checks passed,
-  and the goals check stands open with a chained operand latency of 11
-  cycles and 13 through the crossbar, against 8.
-- Flat timing over both levels meets setup (+16.3 ps at SS) and hold
-  (+1.1 ps at FF) in every mode. Flat clock insertion and skew, power
-  ratios, IR drop, cell targets, scan shift through all 74 chains and the
-  four-state reset check pass.
+- The lane, run L25: SIGNOFF PASS (27 checks passed), setup +5.6 ps at SS
+  and hold +1.5 ps at FF.
+- The top, run T33 on L25's views: SIGNOFF OPEN, 28 checks passed, setup
+  +14.1 ps at SS and hold +2.8 ps at FF in every mode. The one open item is
+  the goal on a routed B operand, which still takes 13 cycles against 8.
+- Flat over both levels, setup misses by 22.4 ps at SS (37 endpoints) and
+  the core clock skew is 110.7 ps against 100, because the top's registers
+  sit about 30 ps after the lanes'. Flat hold (+1.5 ps at FF), insertion,
+  power ratios, IR drop, cell targets, scan shift through all 74 chains
+  and the four-state reset check pass.
+
+The last databases on which every project check passed are L20 and T29, on
+the lane RTL before 62ad2d1 (`runs/tenth_pass.rst`).
 
 ## Targets and results
 
-Figures name the run in `runs/runs.rst` that made them. L20 is the lane
-(RTL of 196da9f) and T29 the current top (RTL of dde91f4, flow of
-bc42406), built by one `make signoff` in a clone whose build folder started
-empty, T29 on L20's views. Sign-off figures are the sign-off command's; the others come from
-the project's scripts on both final databases.
+Figures name the run in `runs/runs.rst` that made them. L25 is the lane
+and T33 the top, both on the RTL of 0b200b1, built by one `make signoff` in
+a clone whose build folder started empty, T33 on L25's views. Sign-off
+figures are the sign-off command's, with the bench of a5add6f; the others
+come from the project's scripts on both final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | Lane L20: met, setup +16.4 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T29: met, setup +23.1 ps at SS, hold +1.1 ps at FF, every mode (the sign-off command's slack check passes; the verdict is SIGNOFF OPEN on the latency goals). Flat across L20 and T29: met, setup +16.3 ps at SS, hold +1.1 ps at FF, every mode (`make flat-timing-check`) | L20, T29 |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | core 527.2 ps with 71.4 ps of skew, AXI 484.7 ps with 17.6 ps, flat over all registers at SS; means 2.0 ps apart (`make clock-insertion-check`). Port register skew passes at sign-off | L20, T29 |
-| Idle standard-cell power at most 15% of full load | met: 11.7% (4.616 of 39.326 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L20, T29 |
-| Lane-0 scalar workload power at most 40% of full load | met: 22.7% (8.944 of 39.326 mW), same runs | L20, T29 |
-| At least 90% of flops behind clock gates | 99.0% (14,632 of 14,780 flops), both final databases (`scripts/cell_targets.sh`) | L20, T29 |
+| Timing closed in every mode, SS with OCV, hold at FF | Lane L25: met, setup +5.6 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T33: met, setup +14.1 ps at SS, hold +2.8 ps at FF, every mode (the slack check passes; the verdict is SIGNOFF OPEN on the routed-B goal). Flat across L25 and T33: **missed**, setup -22.4 ps at SS in func and capture (37 endpoints, `load_vd[3]` into lane 3's pending registers), hold +1.5 ps at FF (`make flat-timing-check`) | L25, T33 |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | core 537.7 ps with **110.7 ps of skew (missed)**, AXI 480.3 ps with 18.4 ps, flat over all registers at SS; means 3.4 ps apart (`make clock-insertion-check`). Port register skew passes at sign-off | L25, T33 |
+| Idle standard-cell power at most 15% of full load | met: 13.4% (5.102 of 38.170 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L25, T33 |
+| Lane-0 scalar workload power at most 40% of full load | met: 25.0% (9.555 of 38.170 mW), same runs | L25, T33 |
+| At least 90% of flops behind clock gates | 99.0% (14,716 of 14,864 flops), both final databases (`scripts/cell_targets.sh`) | L25, T33 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.61% (VDD) and 0.67% (VSS) fed at the bumps, lane 0.294%; sum 0.95% at full load, 1.19% at 1.25 times on VSS (VDD 1.13%) (`make ir-sum-check`) | L20, T29 |
-| SLVT at most 28% of cells | 20.1% (27,147 of 135,146 cells), both final databases, the lane counted four times | L20, T29 |
+| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.68% (VDD) and 0.65% (VSS) fed at the bumps, lane 0.28%; sum 0.96% at full load, 1.20% at 1.25 times on VDD (VSS 1.17%) (`make ir-sum-check`) | L25, T33 |
+| SLVT at most 28% of cells | 24.4% (31,905 of 130,572 cells), both final databases, the lane counted four times | L25, T33 |
 | Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
-| A result reaches a dependent operand in at most 8 cycles | **missed**: 11 cycles (9 for a slot with both elements, 11 for a slot with one active element), 13 through the crossbar (11 and 13), from producer to consumer operand registers (`FIGURE chained_operand_latency` and `chained_routed_b_latency`, goals open) | bench `chaining`, 02b0321 |
+| A result reaches a dependent operand in at most 8 cycles | met for operands A, B and C: 8 cycles for a full slot and for a lone element (`FIGURE chained_operand_latency`, goal passes); **missed** through the crossbar: 13 cycles (11 from a full slot, `chained_routed_b_latency`, goal open). A consumer one element longer than its producer takes 11 (`chained_longer_consumer_latency`) | bench `chaining`, a5add6f, T33 |
 | Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
-| Lane about 24,000 cells, top about 14,000 of its own | lane 23,397 logic cells; top 17,901 (over the estimate) (sign-off) | L20, T29 |
-| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 182 or 183 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L20, T29 |
-| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0%, 58.7% routed; top 308.88 x 169.02 um (1.83:1, 52,207 um2), channels of 10 um with no cells | L17, T21 (the same floorplans since) |
+| Lane about 24,000 cells, top about 14,000 of its own | lane 22,254 logic cells; top 17,901 (over the estimate) (sign-off) | L25, T33 |
+| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 183 or 184 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L25, T33 |
+| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0% at L17, 58% routed at L25; top 305.42 x 167.94 um (1.82:1, 51,293 um2), channels of 10 um | L25, T33 |
 
 ## Status
 
-RTL freeze is declared. The top outline is fixed at 308.88 x 169.02 um (die
-area 52,207 um2, 1.83:1) with the four lanes in a row and channels of 10
-um. A later RTL change needs a reason from a report, a review or a failing
+RTL freeze is declared. The top outline was fixed at 308.88 x 169.02 um
+(die area 52,207 um2, 1.83:1) with the four lanes in a row and channels of
+10 um. The floorplan derives it from the lane's outline, which it sizes from
+the lane's synthesized cells, so the lane change below moved it to 305.42 x
+167.94 um (51,293 um2, 1.82:1) in T33. The floorplan does not hold the
+outline fixed, which is open. A later RTL change needs a reason from a report, a review or a failing
 test. One RTL change has been made since the freeze (143839f): the issue
 queue took an operation in the first core cycle of an AXI4-Lite reset,
 while `iss_ready_o` was already low. A cover trace of the formal check
@@ -71,7 +73,10 @@ path choose its port register's source by `spare_valid_q` alone, where
 `st_ready_i` had also reached every data bit's select: T24's sign-off
 report missed setup by 8.8 ps on that select net. The behaviour at the
 ports is unchanged, and the bench, coverage and mutants gave the same
-results on it (`runs/ninth_pass.rst`). The lane's RTL is unchanged.
+results on it (`runs/ninth_pass.rst`). The third (62ad2d1, with 0b200b1
+from the review of it) is the lane's bypass of a low half alone, for the
+chained operand latency that the top's sign-off goals failed
+(`runs/twelfth_pass.rst`, `doc/design_review.rst`).
 
 Closed:
 - Specification, interface, integration notes and the review table (`doc/`).
@@ -80,9 +85,9 @@ Closed:
 - Self-checking testbench of twelve runs; all pass in the sign-off command's
   bench check at both levels, and in its gate-level check on the synthesized
   and final netlists of both levels, memory BIST included.
-- Coverage: 99.4% of lines and 99.2% of branches at the top, 99.2% and 98.9%
+- Coverage: 99.4% of lines and 99.2% of branches at the top, 99.3% and 99.0%
   at the lane. Mutants: 29 of 30 caught at each level, 19 of 20 and 20 of 20
-  in control logic.
+  in control logic (sign-off runs on T33 and L25, bench of a5add6f).
 - Murphi models of the load-return messages and the sequencer pipeline, with
   the lane's rules as built (`make model`, about 9 minutes, outside CI).
 - A formal proof on the RTL that an idle sequencer and register path leave no
@@ -101,20 +106,23 @@ Closed:
   top, a fast-corner stage for hold between the two clocks. Both levels
   build from an empty build folder with `make` (L16 in 1 h 57 min, T18 in
   1 h 55 min).
-- The lane: SIGNOFF PASS in run L20, 27 checks passed, with the lock
-  check not applicable in the clone; in run L19, whose netlist, DEF and
-  views L20's equal, 28 passed with the lock check in the main checkout.
-- The top: SIGNOFF PASS in run T29, 29 checks passed, on L20's views
-  (`runs/tenth_pass.rst`), and the lock check passed on its databases in
-  the main checkout. With the bench of 02b0321, which measures the chained
-  operand latency, the same databases give SIGNOFF OPEN (28 passed, goals
-  open). Its figures are recorded in `runs/signoff.csv`.
-- Flat timing over both levels meets setup (+16.3 ps at SS) and hold
-  (+1.1 ps at FF) in every mode (T29).
+- The lane: SIGNOFF PASS in run L25 (RTL of 0b200b1), 27 checks passed,
+  in the main checkout with the bench of a5add6f; L20 gave SIGNOFF PASS on
+  the lane RTL before 62ad2d1.
+- The top: every check of the sign-off command but the routed-B goal
+  passes in run T33 (SIGNOFF OPEN, 28 passed). Its figures and the lane's
+  are recorded in `runs/signoff.csv`.
+- The direct chained operand latency: 8 cycles against 8, its goal passes.
 - The project's checks (flat timing, flat clock insertion and skew, power
   ratios, cell targets, IR sum, scan shift through every chain and the
   four-state reset check) each have a self-test that fails on spoiled
   inputs, and `make signoff` runs them after the sign-off command.
+- One `make signoff` from a clean checkout of 0b200b1 with an empty build
+  folder (runs L25 and T33, 2 h 43 min): both levels to GDS and views, the
+  sign-off command on both and every project check; its sign-off steps
+  failed four times, on the record check (the figures were recorded after
+  it), the top's levels check with it, flat timing and flat skew
+  (`runs/twelfth_pass.rst`).
 - One `make signoff` from a clean checkout with an empty build folder
   (runs L20 and T29, started at 018774d, moved on to bc42406 before the
   top's last repair stage, which is all that differs): both levels to GDS
@@ -130,20 +138,31 @@ Closed:
   `lane_en[3]` into lane 3 from -3.3 ps to +21.9 ps.
 
 Open:
-- The chained operand latency: 11 cycles against 8 (9 for a slot with
-  both elements with one pipe, 11 for a slot with one active element, whose
-  half-written word is never bypassed), and 13 through the crossbar, where
-  the S queue register and the lanes' routed-B input register add a cycle
-  each. Both goals stand open in `signoff/pending`, so the top is not
-  signed off. Meeting the limit needs RTL changes at both levels
-  (`doc/specification.rst`, known misses), and no attempt has been made.
-- Hold at FF is met by 1.1 ps at the top's sign-off and flat (T29), so
-  there is little margin.
+- A routed B operand reaches its consumer in 13 cycles against 8 (11 from a
+  full slot, where the S queue register and the lanes' routed-B input
+  register add a cycle each, and 13 from a lone element, whose low half
+  alone the S stream does not take). The goal stands open in
+  `signoff/pending`, so the top is not signed off. Meeting it needs the
+  register path made combinational across both levels
+  (`doc/specification.rst`, known misses); no attempt has been made.
+- Flat setup misses by 22.4 ps and flat core clock skew is 110.7 ps against
+  100 in L25 and T33, both from the top's registers sitting about 30 ps
+  after the lanes' mean. Both stand in `signoff/pending`. The fix to try is
+  to balance the top's sinks to the lanes' measured mean in a new top run
+  from the clock tree stage (`runs/twelfth_pass.rst`); not tried yet.
+- A consumer one element longer than its producer waits 10 or 11 cycles for
+  the old high half of the producer's last slot, since pending bits cover
+  whole slots (`doc/design_review.rst`, H2).
+- The top outline follows the lane's synthesized size instead of staying
+  fixed from RTL freeze (now 305.42 x 167.94 um).
+- Hold at FF is met by 1.5 ps at the lane and flat, and 2.8 ps at the top
+  (L25, T33), so there is little margin.
 - The other known misses in `doc/specification.rst`: the routed-B rate
-  (3.88 per cycle in the bench) and the top's size against its estimate.
-- Mutant survivors, none seen at the ports: at the top, 16 (a bank read enable
+  (3.88 per cycle in the bench), the top's size against its estimate, and
+  the workload rate with two pipes (7.97 against 8, not built).
+- Mutant survivors, none seen at the ports: at the top, 15 (a bank read enable
   term that only differs while `test_mode` is high, when the gated read
-  clock is already off) and 109 (the load buffer's term in the idle flag,
+  clock is already off) and 111 (the load buffer's term in the idle flag,
   which is never the only non-idle term: an allocated entry always has its
   load in the issue queue or the in-flight table, which `make formal` proves
   by k-induction on the RTL, so no test can catch it); at the lane, 27 (the
@@ -279,9 +298,9 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L20 and top run T29
-(`runs/tenth_pass.rst`), made by one `make signoff` in a clone whose build
-folder started empty, at the flow of bc42406, with the outline from L17 and
-T21 where the table says so; the bench, coverage and mutant figures come
-from the sign-off command's runs in that make run, on the testbench of
-ee8d63c.
+The figures above come from lane run L25 and top run T33
+(`runs/twelfth_pass.rst`), made by one `make signoff` of 0b200b1 in a clone
+whose build folder started empty, with the lane's utilization at floorplan
+from L17 where the table says so; the sign-off, bench, coverage and mutant
+figures come from the sign-off command's runs with `--record` on the same
+databases in the main checkout, on the testbench of a5add6f.
