@@ -662,6 +662,19 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0 from the router, 0 at sign-off
      - 3,638.2 (cells of the top alone)
+   * - T34
+     - ``kelso_vfu``
+     - 0b200b1 with the lanes' branches delayed in the tree stage
+       (uncommitted), on the views of L25, from T33's placement
+     - last repair stage, stopped by a routing error (DRT-1231) that its
+       handler could not parse; no final database (see
+       ``twelfth_pass.rst``)
+     - +8.7 (before routing the patch, flow constraints)
+     - 0
+     - +1.5 (FF, flow)
+     - not read
+     - not finished
+     - not read
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
@@ -674,7 +687,7 @@ sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
 T22 and T23, cut off, and L18 and T24), ``ninth_pass.rst`` (runs L19 and
 T25 to T28), ``tenth_pass.rst`` (runs T30, L20, T29, L21 and T31), ``eleventh_pass.rst``
 (the chained operand latency measured, and sign-off with that bench),
-``twelfth_pass.rst`` (the low-half bypass, runs L22 to L25, T32 and T33). The
+``twelfth_pass.rst`` (the low-half bypass, runs L22 to L25 and T32 to T34). The
 pictures in
 ``pictures/`` show the placed top of run T9 (T11 to T14 start from that
 placement), the routed top of T33 and the routed lane of L25, drawn by

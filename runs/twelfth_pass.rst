@@ -224,6 +224,61 @@ to try is to balance the top's sinks to the lanes' measured mean and to even
 the trunk to lane 1, which needs a new top run from the clock tree stage
 (about 80 minutes, then the sign-off steps). It was not tried in this pass. Both misses stand in ``signoff/pending``.
 
+Run T34: the lanes' branches delayed
+------------------------------------
+
+The top's tree stage balances its registers to the lanes by a delay chain
+ahead of its own roots, so it can only make them later. With the new lane
+the top's registers already arrived after the lanes' with one delay buffer
+(T33's stage log: ``registers at 494.0 ps, lanes' registers at 460.7 ps, 1
+delay buffers, -1``). T34 (uncommitted, in a copy of T33's build folder,
+restarted from the tree stage at 12:45) adds delay buffers ahead of the two
+trunk branches to the lanes where the top's registers are still late::
+
+    set lane_branches [lmap side {west east} {[insts_named clock_trunk_$side] findITerm A}]
+    ...
+      set change [expr {int(round(($mean - $target) / $step))}]
+      ...
+        set buffer [new_buffer BUFx12f_ASAP7_75t_L clock_lane_delay_[llength $lane_chain] $net $port_x \
+          [expr {$core_top - 3.0}]]
+        move_loads $lane_branches $buffer
+
+One buffer brought both to 480 ps (``lanes' registers at 480.1 ps, top
+registers at 479.6 ps``), and the stage figures under the flow's
+constraints improved at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow constraints, setup WNS at SS)
+     - T33
+     - T34
+   * - after the tree repair
+     - -24.6 ps
+     - -6.9 ps
+   * - global route
+     - -100.1 ps
+     - -59.9 ps
+   * - repair on extracted wires
+     - -44.5 ps
+     - -6.4 ps
+   * - last repair stage, before routing its changes
+     - -24.7 ps
+     - +8.7 ps
+
+T34 stopped in the last repair stage. Detailed routing of its patch met
+a pin without an access point on a cell it had not touched::
+
+    [ERROR DRT-1231] Pin u_sequencer.queue_op_q\[96\]$_DFFE_PP_/SE does not have access point
+    Error: eco_slew.tcl, 357 ECO slew: no cell named in the routing error: DRT-1231
+
+The stage is written to route that cell's nets again, but the message that
+it catches holds only the error code, not the pin, so it finds no cell and
+stops. That handler has never worked, and it must read the pin from the
+log or find the unreachable pins itself. Neither change is committed, since
+the flow would stop there, and T34 has no final database and no sign-off
+run. Both fixes are the next work.
+
 The top's outline follows the lane's outline, which the floorplan sizes
 from the lane's synthesized cells. The smaller lane made the top 305.42 x
 167.94 um (51,293 um2, 1.82:1) against 308.88 x 169.02 um at RTL freeze.

@@ -147,9 +147,13 @@ Open:
   (`doc/specification.rst`, known misses); no attempt has been made.
 - Flat setup misses by 22.4 ps and flat core clock skew is 110.7 ps against
   100 in L25 and T33, both from the top's registers sitting about 30 ps
-  after the lanes' mean. Both stand in `signoff/pending`. The fix to try is
-  to balance the top's sinks to the lanes' measured mean in a new top run
-  from the clock tree stage (`runs/twelfth_pass.rst`); not tried yet.
+  after the lanes' mean. Both stand in `signoff/pending`. Run T34 delayed
+  the lanes' trunk branches in the tree stage instead (one buffer levels
+  both at 480 ps) and came to +8.7 ps under the flow's constraints before
+  its last routing patch, where it stopped: the last repair stage's
+  handler for a pin without an access point (DRT-1231) cannot read the
+  pin from the caught message. Neither change is committed
+  (`runs/twelfth_pass.rst`).
 - A consumer one element longer than its producer waits 10 or 11 cycles for
   the old high half of the producer's last slot, since pending bits cover
   whole slots (`doc/design_review.rst`, H2).
