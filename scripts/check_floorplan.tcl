@@ -26,8 +26,8 @@ proc box_gap { a b } {
 # LIMITS
 # Values from the specification's floorplan and scan sections.
 set limits {
-  vfu_lane {utilization 53.0 halo 2.0 routing_layer M6 chains 16 chain_length 400 divider_flops 0}
-  kelso_vfu {utilization 0 halo 2.0 routing_layer M7 chains 10 chain_length 400 axi_chain_length 200 divider_flops 2 channel 12.0}
+  vfu_lane {outline {62.640 123.930} halo 2.0 routing_layer M6 chains 16 chain_length 400 divider_flops 0}
+  kelso_vfu {outline {308.880 169.020} halo 2.0 routing_layer M7 chains 10 chain_length 400 axi_chain_length 200 divider_flops 2 channel 12.0}
 }
 if { ![dict exists $limits $level] } {
   error "unknown level $level"
@@ -46,13 +46,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+# The outline is fixed, so the utilization is what the RTL gives in it,
+# reported and not judged.
 set utilization [expr {100.0 * $used / $core_area}]
-if { [dict get $limit utilization] > 0 } {
-  result utilization [expr {abs($utilization - [dict get $limit utilization]) <= 1.0}] \
-    [format "%.1f%% of the core at floorplan, planned %.0f%%" $utilization [dict get $limit utilization]]
-} else {
-  puts [format "INFO utilization: %.1f%% of the core at floorplan" $utilization]
-}
+puts [format "INFO utilization: %.1f%% of the core at floorplan" $utilization]
 
 # PLACED DESIGN
 read_db $::env(CHECK_PLACED_ODB)
@@ -60,6 +57,13 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
+
+# OUTLINE
+# Both outlines are the fixed figures of the specification's floorplan, to
+# the database unit.
+lassign [dict get $limit outline] outline_width outline_height
+result outline_fixed [expr {abs($die_width - $outline_width) < 0.0005 && abs($die_height - $outline_height) < 0.0005}] \
+  [format "%.3f x %.3f um, fixed at %.3f x %.3f um" $die_width $die_height $outline_width $outline_height]
 
 set macros {}
 set cells {}
@@ -188,7 +192,7 @@ result pin_sides [expr {[llength $misplaced] == 0}] \
 # LANES AND CHANNELS
 if { $level eq "kelso_vfu" } {
   set ratio [expr {$die_width / $die_height}]
-  result outline [expr {$ratio >= 1.8 && $ratio <= 2.2}] [format "%.1f x %.1f um, %.2f:1" $die_width $die_height $ratio]
+  result outline_aspect [expr {$ratio >= 1.8 && $ratio <= 2.2}] [format "%.1f x %.1f um, %.2f:1" $die_width $die_height $ratio]
   set problems {}
   if { [llength $lanes] != 4 } {
     lappend problems "[llength $lanes] lanes"

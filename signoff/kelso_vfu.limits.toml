@@ -73,3 +73,52 @@ min = 1.0
 figure = "bench_madd_pipes_per_lane"
 min = 1
 max = 2
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 308.88 x 169.02 um with four lanes in a row and channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+min = 52150.0
+max = 52260.0
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.8                  # about 2:1
+max = 2.2
+
+# LATENCIES
+# A multiply-add result reaches a dependent operand within 8 cycles of the
+# producer's operand registers: direct, routed through the crossbar, for a
+# consumer longer than its producer, and in an accumulate chain. The chaining
+# run prints each as the worst over its producer and consumer pairs.
+[[goal]]
+figure = "bench_max_chained_operand_latency"
+max = 8
+
+[[goal]]
+figure = "bench_max_chained_routed_b_latency"
+max = 8
+
+[[goal]]
+figure = "bench_max_chained_longer_consumer_latency"
+max = 8
+
+[[goal]]
+figure = "bench_max_chained_accumulate_latency"
+max = 8
+
+# An accumulate chain of 64-element multiply-adds dispatches every 16 / MADD_PIPES cycles.
+[[goal]]
+figure = "accumulate_interval_vs_plan"
+value = "bench_max_chained_accumulate_dispatch_interval * bench_madd_pipes_per_lane"
+max = 16
+
+# Load data reaches a register bank in at most 6 cycles.
+[[goal]]
+figure = "bench_max_load_beat_latency_max_in_order"
+max = 6
+
+[[goal]]
+figure = "bench_max_load_beat_latency_max_buffered"
+max = 6

@@ -65,18 +65,6 @@ modes = ["func", "capture"]
 input_ns = [0.0, 0.353]
 output_ns = [0.0, 0.353]
 
-# GOALS
-# A multiply-add result reaches a dependent operand within 8 cycles of the
-# producer's operand registers, directly and through the crossbar. The chaining
-# run prints the worst of each over one-slot producer and consumer pairs.
-[[goal]]
-figure = "bench_chained_operand_latency"
-max = 8
-
-[[goal]]
-figure = "bench_chained_routed_b_latency"
-max = 8
-
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"

@@ -28,3 +28,10 @@ period_ns = 10.0           # scan shift at 100 MHz
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]   # hold, setup
+
+# OUTLINE, FIXED AT RTL FREEZE
+# The lane's outline at RTL freeze (53% utilization then); the top's outline holds four of them in a row.
+[[goal]]
+figure = "die_area_um2"
+min = 7740.0
+max = 7790.0

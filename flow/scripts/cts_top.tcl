@@ -282,8 +282,14 @@ foreach chain [delay_chains] {
 puts "CTS: $removed delay buffers removed ahead of the macros' gates"
 
 # LANE TRUNK
-# A root buffer below the clock port and a branch buffer between each pair
-# of lanes, in the north strip just above the lanes' clock pins.
+# A root buffer, a branch buffer between each pair of lanes and a leaf
+# buffer just above each lane's clock pin, all in the north strip. The root
+# stands half way between the branches and each branch half way between its
+# lanes' leaves, so that the trunk is even by construction. In run T33 the
+# west branch drove both lanes' pins directly, and the routed wire to lane
+# 0 came to 1.8 kohm against 0.65 kohm to lane 1, which put lane 1's
+# registers 20 ps before the other lanes'; the leaf buffers leave only a
+# short stub to each pin.
 lassign [$clock_port getFirstPinLocation] found port_x port_y
 set port_x [expr {double($port_x) / $dbu}]
 set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
@@ -314,19 +320,25 @@ while { 1 } {
 puts "CTS: $repeaters clock net repeaters taken off the port"
 
 set roots [input_loads $port_net]
-set trunk [new_buffer BUFx16f_ASAP7_75t_L clock_trunk_root $port_net $port_x [expr {$core_top - 2.0}]]
-set trunk_net [[$trunk findITerm Y] getNet]
 set lanes [lsort -command {apply {{a b} {expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}}}} $lane_pins]
-foreach {west east} $lanes side {west east} {
-  set x 0.0
-  set y 0.0
-  foreach pin [list $west $east] {
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / 2.0 / $dbu}]
-    set y [expr {max($y, double($pin_y) / $dbu)}]
+set lane_xy [lmap pin $lanes {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]
+}]
+set lane_top [tcl::mathfunc::max {*}[lmap pin $lanes {expr {double([[[$pin getInst] getBBox] yMax]) / $dbu}}]]
+set branch_x [list \
+  [expr {([lindex $lane_xy 0 0] + [lindex $lane_xy 1 0]) / 2.0}] \
+  [expr {([lindex $lane_xy 2 0] + [lindex $lane_xy 3 0]) / 2.0}]]
+set root_x [expr {([lindex $branch_x 0] + [lindex $branch_x 1]) / 2.0}]
+set trunk [new_buffer BUFx16f_ASAP7_75t_L clock_trunk_root $port_net $root_x [expr {$core_top - 2.0}]]
+set trunk_net [[$trunk findITerm Y] getNet]
+foreach side {west east} x $branch_x first {0 2} {
+  set branch [new_buffer BUFx16f_ASAP7_75t_L clock_trunk_$side $trunk_net $x [expr {$lane_top + 4.0}]]
+  foreach index [list $first [expr {$first + 1}]] {
+    set leaf [new_buffer BUFx12f_ASAP7_75t_L clock_trunk_lane$index [[$branch findITerm Y] getNet] \
+      [lindex $lane_xy $index 0] [expr {$lane_top + 1.5}]]
+    move_loads [list [lindex $lanes $index]] $leaf
   }
-  set branch [new_buffer BUFx16f_ASAP7_75t_L clock_trunk_$side $trunk_net $x [expr {$y + 3.0}]]
-  move_loads [list $west $east] $branch
 }
 
 # REGISTER DELAY
@@ -428,6 +440,34 @@ for {set round 0} {$round < 12} {incr round} {
   for {set count 0} {$count < -$change && [llength $chain] > 1} {incr count} {
     bypass_buffer [lindex $chain end]
     set chain [lrange $chain 0 end-1]
+  }
+}
+
+# LANE DELAY
+# Where the top's registers still arrive after the lanes' with a single
+# delay buffer, the lanes' branches are delayed instead, so that both meet
+# one measured target. The lane of 0b200b1 has less insertion than the
+# top's undelayed registers (T33's stage log: top registers at 494.0 ps,
+# lanes' registers at 460.7 ps, and 110.7 ps of flat skew at the end); in
+# run T34 one buffer here brought both to 480 ps.
+set lane_branches [lmap side {west east} {[lindex [insts_named clock_trunk_$side] 0] findITerm A}]
+set lane_chain {}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set target [expr {[lane_pin_arrival] + [lane_insertion]}]
+  set mean [mean_arrival [top_registers core_clk]]
+  set change [expr {int(round(($mean - $target) / $step))}]
+  puts [format "CTS: lanes' registers at %.1f ps, top registers at %.1f ps, %d lane delay buffers, %+d" \
+    $target $mean [llength $lane_chain] $change]
+  if { $change <= 0 } {
+    break
+  }
+  for {set count 0} {$count < $change} {incr count} {
+    set net [[lindex $lane_branches 0] getNet]
+    set buffer [new_buffer BUFx12f_ASAP7_75t_L clock_lane_delay_[llength $lane_chain] $net $root_x \
+      [expr {$core_top - 3.0}]]
+    move_loads $lane_branches $buffer
+    lappend lane_chain $buffer
   }
 }
 

@@ -328,8 +328,65 @@ puts "ECO: [dict size $changed] nets of new, resized or moved cells routed again
 global_route -end_incremental -verbose
 
 # Detailed routing of such a patch can stop on a pin without an access
-# point (DRT-1231) on a net that was not touched. The nets of that pin's
-# cell then lose their wires too, and routing starts again.
+# point (DRT-1231) on a net that was not touched. The message that the stage
+# catches holds only the error code (run T34), so the pins are read from
+# the router's lines in this stage's log, and found by query too: a
+# standard cell's signal pin that has no preferred access point. The nets of
+# those pins' cells then lose their wires, and routing starts again.
+proc log_unreachable_pins {} {
+  set found {}
+  if { ![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)] } {
+    puts "ECO: no log named in the environment"
+    return $found
+  }
+  set path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  flush stdout
+  if { [catch {open $path} stream] } {
+    puts "ECO: cannot read $path"
+    return $found
+  }
+  foreach line [split [read $stream] \n] {
+    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+      dict set found $pin 1
+    }
+  }
+  close $stream
+  return [dict keys $found]
+}
+
+proc queried_unreachable_pins { block } {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![$master isCore] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      if { [llength [$iterm getPrefAccessPoints]] == 0 } {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+# A pin as the router prints it: the cell's name, with its brackets escaped
+# as in the database, a slash, and the pin's name.
+proc pin_cell { block pin } {
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$block findInst $candidate]
+    if { $inst ne "NULL" } {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 for {set attempt 0} {1} {incr attempt} {
   if { ![catch {detailed_route -output_drc $::stage_dir/reports/5_6_eco_slew_drc.rpt -verbose 1} message] } {
     break
@@ -337,23 +394,33 @@ for {set attempt 0} {1} {incr attempt} {
   if { $attempt >= 3 || ![regexp {DRT-1231} $message] } {
     error "ECO slew: detailed routing failed: $message"
   }
+  set logged [log_unreachable_pins]
+  if { [catch {queried_unreachable_pins $block} queried] } {
+    puts "ECO: access point query failed: $queried"
+    set queried {}
+  }
+  puts "ECO: pins without access point, [llength $logged] in the log: [lrange $logged 0 9]"
+  puts "ECO: pins without access point, [llength $queried] by query: [lrange $queried 0 9]"
   set nets {}
-  foreach token [regexp -all -inline {\S+} $message] {
-    set inst [$block findInst [lindex [split [string trim $token {.,:'"}] /] 0]]
+  set cells {}
+  foreach pin [concat $logged [lrange $queried 0 199]] {
+    set inst [pin_cell $block $pin]
     if { $inst eq "NULL" } {
+      puts "ECO: no cell found for pin $pin"
       continue
     }
+    dict set cells [$inst getName] 1
     foreach iterm [$inst getITerms] {
       if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-        lappend nets [$iterm getNet]
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
       }
     }
   }
-  if { [llength $nets] == 0 } {
-    error "ECO slew: no cell named in the routing error: $message"
+  if { [dict size $nets] == 0 } {
+    error "ECO slew: no cell found for the routing error: $message"
   }
-  puts "ECO: routing stopped on a pin without access point, [llength $nets] more nets routed again"
-  destroy_wires $nets
+  puts "ECO: routing stopped on a pin without access point, [dict size $nets] nets of [dict size $cells] cells routed again"
+  destroy_wires [dict values $nets]
 }
 
 set report $::stage_dir/reports/5_6_eco_slew_antennas.rpt

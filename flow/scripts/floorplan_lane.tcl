@@ -5,9 +5,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The outline holds the synthesized cells and the four banks at 53%, with
-# the height about twice the width so that four lanes and their channels
-# span the top's 2:1 outline.
+# The outline is the lane's outline at RTL freeze, a fixed figure of the
+# specification (section "Floorplan"): 62.64 x 123.93 um, 7,763.0 um2. At
+# freeze the synthesized cells and the four banks filled 53% of its core,
+# whose 454 rows are about twice as high as wide, so that four lanes and
+# their channels span the top's 2:1 outline. The outline no longer follows
+# the synthesized area; the utilization that the RTL gives in it is
+# reported below.
 set cell_area 0.0
 set banks {}
 foreach inst [$block getInsts] {
@@ -22,14 +26,10 @@ if { [llength $banks] != 4 } {
   error "expected four banks, found [llength $banks]"
 }
 
-set utilization 0.53
-set height_per_width 1.967
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {$cell_area / $utilization}]
-set width [expr {sqrt($core_area / $height_per_width)}]
-set width [expr {ceil($width / (8 * $site_width)) * 8 * $site_width}]
-set rows [expr {int(ceil($core_area / $width / (2 * $row_height))) * 2}]
+set width 62.640
+set rows 454
 set core_height [expr {$rows * $row_height}]
 
 # A band of four rows' height along the north edge holds the pins, so that

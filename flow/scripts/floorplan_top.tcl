@@ -28,23 +28,31 @@ lassign [size_of [lindex $lanes 0]] lane_width lane_height
 lassign [size_of [lindex $buffers 0]] buffer_width buffer_height
 
 # OUTLINE
-# The lanes stand in a row along the south edge with 10 um channels. A west
-# column of 28 um holds the sequencer and the AXI4-Lite slave, and a north
-# strip of 44 um the load port, the load return buffer and the crossbar.
-# Every horizontal top route runs in the strip, and with 32 um global
-# routing overflowed beside the buffer macros.
-# Bands of four rows' height along the north and south edges hold the pins
-# clear of the M5 straps, which end at the core.
+# The outline is the top's outline at RTL freeze, a fixed figure of the
+# specification (section "Floorplan"): 308.88 x 169.02 um. The lanes, each
+# 62.64 x 123.93 um, stand in a row along the south edge with 10 um
+# channels. A west column of 28 um holds the sequencer and the AXI4-Lite
+# slave, and a north strip of 44 um the load port, the load return buffer
+# and the crossbar. Every horizontal top route runs in the strip, and with
+# 32 um global routing overflowed beside the buffer macros. Bands of four
+# rows' height along the north and south edges hold the pins clear of the
+# M5 straps, which end at the core.
 set row_height 0.270
 set site_width 0.054
 set column 28.0
 set channel 10.0
 set strip 44.0
 set pin_band [expr {4 * $row_height}]
-set width [expr {ceil(($column + 4 * $lane_width + 3 * $channel) / (8 * $site_width)) * 8 * $site_width}]
+set width 308.880
+set height 169.020
 set core_bottom $pin_band
-set core_top [expr {$core_bottom + ceil(($lane_height + $strip - $pin_band) / (2 * $row_height)) * 2 * $row_height}]
-set height [expr {$core_top + $pin_band}]
+set core_top [expr {$height - $pin_band}]
+if { abs($lane_width - 62.640) > 0.001 || abs($lane_height - 123.930) > 0.001 } {
+  error [format "lane outline %.3f x %.3f um, the floorplan holds 62.640 x 123.930 um" $lane_width $lane_height]
+}
+if { $column + 4 * $lane_width + 3 * $channel > $width || $core_bottom + $lane_height + $strip - $pin_band > $core_top + 0.001 } {
+  error "the lanes, the column and the strip do not fit the outline"
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list 0 $core_bottom $width $core_top]
