@@ -310,8 +310,8 @@ wrong operand, a deadlock or a lost collector entry in the lane as built.
      - medium
      - None yet. Pending bits cover whole slots, and one bit for each half
        would remove the wait. Listed under known misses in the specification.
-     - ``+test=chaining`` (``chained_longer_consumer_latency``, held to the
-       specified 10 and 11 cycles)
+     - ``+test=chaining`` (``chained_longer_consumer_latency``, held to 8
+       cycles, which the RTL of 0b200b1 misses at 10 and 11)
    * - H3
      - The specification said a stream starts its next operation when it takes
        the last slot, and that a source's half valids are always the word's

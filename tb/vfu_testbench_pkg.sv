@@ -29,6 +29,8 @@ package vfu_testbench_pkg;
   // One slot per lane: a lone low element, a full slot in lane 0, a full slot in every lane
   localparam int LATENCY_LENGTHS [3] = '{1, 2, 8};
   localparam int LONGER_LENGTHS [3] = '{1, 3, 7};     // producer ends on a lone low element
+  localparam int CHAINED_LATENCY_BOUND = 8;
+  localparam int ACCUMULATE_CHAIN_OPS = 32;
 
   // BEAT RETURN ORDERS
   localparam int ORDER_IN_ORDER = 0;
@@ -88,6 +90,7 @@ package vfu_testbench_pkg;
     bit verbose = 1'b0;
     int trace_from = 0;
     int trace_to = -1;
+    string bound_failures [$];              // figures over their bounds, named again at the end
 
     function bit check(bit condition);
       checks++;
@@ -182,6 +185,7 @@ package vfu_testbench_pkg;
 
     outstanding_t outstanding [int];
     int measured_completions [$];
+    int measured_acceptances [$];
     int serial_tag [int];
 
     // LOAD ENTRIES AND BEATS
@@ -673,6 +677,7 @@ package vfu_testbench_pkg;
       record.last_write_edge = -1;
       record.last_beat_edge = -1;
       record.measure = item.measure;
+      if (item.measure) measured_acceptances.push_back(cycle);
 
       case (record.kind)
         KIND_ARITH: begin
@@ -1449,6 +1454,7 @@ package vfu_testbench_pkg;
                test_name, cycle, checks, errors, completions, latency_checks);
       $display("FIGURE cycles %0d", cycle);
       $display("FIGURE checks %0d", checks);
+      foreach (bound_failures[i]) $display("BOUND FAIL %s", bound_failures[i]);
       if (errors == 0 && checks > 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d of %0d checks failed)", errors, checks);
       $finish(0);
@@ -2195,27 +2201,18 @@ package vfu_testbench_pkg;
       push_op(make_arith(OPCODE_VADD, fmt, 14, 4, 5, 4, 64), gap);
       push_store(14, 64);
       wait_quiet();
-    endtask
 
-    // Direct operands are held to the limit of 8 cycles. A routed B operand is
-    // held to the cycles of its path as specified, 11 from a full slot and 13
-    // from a lone element, and sign-off judges it against the limit. A consumer
-    // one element longer than its producer waits for the old high half of the
-    // producer's last slot, 10 cycles with one pipe (11 from a lone element)
-    // and 11 with two.
-    function int latency_limit(int operand, int vl, int consumer_vl);
-      if (consumer_vl != vl) begin
-        if (vfu_pkg::MADD_PIPES == 2 || vl == 1) return 11;
-        return 10;
-      end
-      if (operand != 3) return 8;
-      return (vl == 1) ? 13 : 11;
-    endfunction
+      // an accumulating consumer longer than its producer, and a store right behind it
+      push_op(make_arith(OPCODE_VMADD, fmt, 4, 0, 1, 2, 5 + gap));
+      push_op(make_arith(OPCODE_VMADD, fmt, 4, 5, 6, 4, 64), gap);
+      push_store(4, 64);
+      wait_quiet();
+    endtask
 
     // Producer and consumer each fill one slot per lane, so they take the same
     // cycles from operand registers to completion. The gap between their
     // completions is then the cycles from the producer's operand registers to
-    // the consumer's, which the specification limits to 8.
+    // the consumer's, which the specification limits to 8 for every operand.
     task chain_latency(input logic fmt, input int vl, input int operand, input int consumer_vl, output int latency);
       issue_item_t producer;
       issue_item_t consumer;
@@ -2235,9 +2232,13 @@ package vfu_testbench_pkg;
           op = make_arith(OPCODE_VMADD, fmt, 25, 5, 6, 24, vl);
           name = "c";
         end
-        default: begin
+        3: begin
           op = make_arith(OPCODE_VMADD, fmt, 25, 5, 24, 6, vl, 1'b1, 1 + vl % 7);
           name = "routed_b";
+        end
+        default: begin
+          op = make_arith(OPCODE_VMADD, fmt, 24, 5, 6, 24, vl);
+          name = "accumulate";
         end
       endcase
       producer = new_item(make_arith(OPCODE_VMADD, fmt, 24, 0, 1, 2, vl));
@@ -2249,20 +2250,115 @@ package vfu_testbench_pkg;
       issue_queue.push_back(consumer);
       wait_quiet();
 
-      latency = 0;
+      latency = -1;
       if (check(measured_completions.size() == 2)) begin
         latency = measured_completions[1] - measured_completions[0];
         $display("LATENCY fmt=%0d vl=%0d consumer_vl=%0d operand=%s producer_completed=%0d consumer_completed=%0d cycles=%0d",
                  fmt, vl, consumer_vl, name, measured_completions[0], measured_completions[1], latency);
         if (!check(latency > 0)) report($sformatf("consumer completed %0d cycles after its producer", latency));
-        if (!check(latency <= latency_limit(operand, vl, consumer_vl))) begin
-          report($sformatf("chained %s operand took %0d cycles, over %0d", name, latency,
-                           latency_limit(operand, vl, consumer_vl)));
+        if (!check(latency <= CHAINED_LATENCY_BOUND)) begin
+          report($sformatf("BOUND chained %s operand (fmt %0d, vl %0d, consumer vl %0d) took %0d cycles, over the bound of %0d",
+                           name, fmt, vl, consumer_vl, latency, CHAINED_LATENCY_BOUND));
         end
       end else begin
         report($sformatf("%0d of 2 chained operations completed", measured_completions.size()));
       end
     endtask
+
+    // Accumulator and factors hold values near one, so that the chain stays finite and every result
+    // depends on each operation before it.
+    function logic [2047:0] accumulate_vector(logic fmt);
+      logic [2047:0] memory;
+
+      for (int m = 0; m < 64; m++) begin
+        logic [31:0] value;
+
+        value = random32();
+        if (fmt) begin
+          value[30:24] = 7'(random_range(63, 65));
+          if (value[23:20] == 4'd0) value[20] = 1'b1;
+        end else begin
+          value[30:23] = 8'(random_range(120, 134));
+        end
+        memory[32 * m +: 32] = value;
+      end
+      return memory;
+    endfunction
+
+    // Dispatch is not seen at the ports, so two events stand in for it over the second half of the
+    // chain: each completion, which follows its dispatch by the same cycles for every operation of the
+    // chain, and each acceptance on the issue port, which follows a dispatch while the issue queue is
+    // full. The worst interval between successive events of either kind is the chain's figure.
+    task accumulate_chain(input logic fmt, output int worst);
+      int bound;
+      int over;
+      int intervals;
+
+      push_load(27, 64, 0, accumulate_vector(fmt), ORDER_IN_ORDER, 2);
+      for (int k = 0; k < 8; k++) push_load(4 * (k / 2) + k % 2, 64, 0, accumulate_vector(fmt), ORDER_IN_ORDER, 2);
+      wait_quiet();
+
+      // v27 = v(4k) * v(4k + 1) + v27, operands in three banks at every slot
+      measured_completions.delete();
+      measured_acceptances.delete();
+      for (int i = 0; i < ACCUMULATE_CHAIN_OPS; i++) begin
+        issue_item_t item;
+
+        item = new_item(make_arith(OPCODE_VMADD, fmt, 27, 4 * (i % 4), 4 * (i % 4) + 1, 27, 64));
+        item.measure = 1'b1;
+        issue_queue.push_back(item);
+      end
+      push_store(27, 64);
+      wait_quiet();
+
+      worst = -1;
+      if (!check(measured_completions.size() == ACCUMULATE_CHAIN_OPS &&
+                 measured_acceptances.size() == ACCUMULATE_CHAIN_OPS)) begin
+        report($sformatf("accumulate chain: %0d accepted and %0d completed of %0d", measured_acceptances.size(),
+                         measured_completions.size(), ACCUMULATE_CHAIN_OPS));
+        return;
+      end
+
+      worst = 0;
+      bound = 16 / madd_pipes;
+      over = 0;
+      intervals = 0;
+      for (int i = ACCUMULATE_CHAIN_OPS / 2 + 1; i < ACCUMULATE_CHAIN_OPS; i++) begin
+        int completion_interval;
+        int acceptance_interval;
+
+        completion_interval = measured_completions[i] - measured_completions[i - 1];
+        acceptance_interval = measured_acceptances[i] - measured_acceptances[i - 1];
+        if (completion_interval > worst) worst = completion_interval;
+        if (acceptance_interval > worst) worst = acceptance_interval;
+        if (completion_interval > bound) over++;
+        if (acceptance_interval > bound) over++;
+        intervals += 2;
+      end
+      $display("ACCUMULATE fmt=%0d ops=%0d accepted=%0d..%0d completed=%0d..%0d worst_interval=%0d", fmt,
+               ACCUMULATE_CHAIN_OPS, measured_acceptances[ACCUMULATE_CHAIN_OPS / 2],
+               measured_acceptances[ACCUMULATE_CHAIN_OPS - 1], measured_completions[ACCUMULATE_CHAIN_OPS / 2],
+               measured_completions[ACCUMULATE_CHAIN_OPS - 1], worst);
+      if (!check(over == 0)) begin
+        report($sformatf("BOUND accumulate chain (fmt %0d) dispatched every %0d cycles at worst, over the bound of %0d (16 / MADD_PIPES) in %0d of %0d intervals",
+                         fmt, worst, bound, over, intervals));
+      end
+    endtask
+
+    // A pair or chain that was not measured leaves its figure unprinted.
+    function int worse(int worst, int latency);
+      if (worst < 0 || latency < 0) return -1;
+      return (latency > worst) ? latency : worst;
+    endfunction
+
+    function void print_figure(string name, int value, int bound);
+      if (!check(value >= 0)) begin
+        report($sformatf("FIGURE %s not printed, since a case was not measured", name));
+        return;
+      end
+      $display("FIGURE %s %0d", name, value);
+      if (value > bound) bound_failures.push_back($sformatf("%s %0d over %0d", name, value, bound));
+    endfunction
 
     task test_chaining();
       int spacing;
@@ -2270,9 +2366,12 @@ package vfu_testbench_pkg;
       int direct_worst;
       int routed_worst;
       int longer_worst;
+      int accumulate_worst;
+      int interval_worst;
 
       cycle_limit = 30000;
       start_run();
+      $display("FIGURE madd_pipes_per_lane %0d", madd_pipes);
       for (int k = 1; k < 8; k++) configure(ADDRESS_PATTERN + 12'(4 * k), 32'(random_permutation()));
       configure(ADDRESS_EXC_ENABLE, 32'h1F);
       for (int v = 0; v < 32; v++) push_load(v, 64, 0, random_vector(2), ORDER_IN_ORDER, 2);
@@ -2287,21 +2386,41 @@ package vfu_testbench_pkg;
         foreach (LATENCY_LENGTHS[i]) begin
           for (int operand = 0; operand < 4; operand++) begin
             chain_latency(1'(fmt), LATENCY_LENGTHS[i], operand, LATENCY_LENGTHS[i], latency);
-            if (operand == 3 && latency > routed_worst) routed_worst = latency;
-            if (operand != 3 && latency > direct_worst) direct_worst = latency;
+            if (operand == 3) routed_worst = worse(routed_worst, latency);
+            else direct_worst = worse(direct_worst, latency);
           end
         end
       end
-      $display("FIGURE chained_operand_latency %0d", direct_worst);
-      $display("FIGURE chained_routed_b_latency %0d", routed_worst);
+      print_figure("chained_operand_latency", direct_worst, CHAINED_LATENCY_BOUND);
+      print_figure("chained_routed_b_latency", routed_worst, CHAINED_LATENCY_BOUND);
 
       // consumer one element longer than its producer
       longer_worst = 0;
       foreach (LONGER_LENGTHS[i]) begin
         chain_latency(1'b0, LONGER_LENGTHS[i], 0, LONGER_LENGTHS[i] + 1, latency);
-        if (latency > longer_worst) longer_worst = latency;
+        longer_worst = worse(longer_worst, latency);
       end
-      $display("FIGURE chained_longer_consumer_latency %0d", longer_worst);
+      print_figure("chained_longer_consumer_latency", longer_worst, CHAINED_LATENCY_BOUND);
+
+      // vmadd v24 = v5 * v6 + v24 right behind a producer of v24
+      accumulate_worst = 0;
+      for (int fmt = 0; fmt < 2; fmt++) begin
+        foreach (LATENCY_LENGTHS[i]) begin
+          chain_latency(1'(fmt), LATENCY_LENGTHS[i], 4, LATENCY_LENGTHS[i], latency);
+          accumulate_worst = worse(accumulate_worst, latency);
+        end
+      end
+      print_figure("chained_accumulate_latency", accumulate_worst, CHAINED_LATENCY_BOUND);
+
+      // 64-element accumulate chains in steady state
+      interval_worst = 0;
+      for (int fmt = 0; fmt < 2; fmt++) begin
+        int worst;
+
+        accumulate_chain(1'(fmt), worst);
+        interval_worst = worse(interval_worst, worst);
+      end
+      print_figure("chained_accumulate_dispatch_interval", interval_worst, 16 / madd_pipes);
 
       // a dependent chain keeps the rate of independent operations
       for (int fmt = 0; fmt < 2; fmt++) begin
