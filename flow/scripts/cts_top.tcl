@@ -420,28 +420,36 @@ set chain_y [expr {$core_top - 4.0}]
 set chain [list [new_buffer BUFx12f_ASAP7_75t_L clock_delay_0 $trunk_net $chain_x $chain_y]]
 move_loads $roots [lindex $chain 0]
 
-for {set round 0} {$round < 12} {incr round} {
-  estimate_parasitics -placement
-  set target [expr {[lane_pin_arrival] + [lane_insertion]}]
-  set mean [mean_arrival [top_registers core_clk]]
-  set step [expr {([pin_arrival [lindex $chain end] Y] - [pin_arrival [lindex $chain 0] A]) / [llength $chain]}]
-  set change [expr {int(round(($target - $mean) / $step))}]
-  puts [format "CTS: registers at %.1f ps, lanes' registers at %.1f ps, %d delay buffers, %+d" \
-    $mean $target [llength $chain] $change]
-  if { $change == 0 || ($change < 0 && [llength $chain] == 1) } {
-    break
-  }
-  for {set count 0} {$count < $change} {incr count} {
-    set net [[[lindex $chain end] findITerm Y] getNet]
-    set loads [input_loads $net]
-    lappend chain [new_buffer BUFx12f_ASAP7_75t_L clock_delay_[llength $chain] $net $chain_x $chain_y]
-    move_loads $loads [lindex $chain end]
-  }
-  for {set count 0} {$count < -$change && [llength $chain] > 1} {incr count} {
-    bypass_buffer [lindex $chain end]
-    set chain [lrange $chain 0 end-1]
+# The chain grows or shrinks until the top's registers meet the lanes'.
+# It runs again after the lanes' delay, which takes load off the trunk root
+# and so moves the top's registers too (run T36: from 520.7 to 496.8 ps
+# with one lane delay buffer).
+proc delay_top_registers {} {
+  global chain chain_x chain_y step
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[lane_pin_arrival] + [lane_insertion]}]
+    set mean [mean_arrival [top_registers core_clk]]
+    set step [expr {([pin_arrival [lindex $chain end] Y] - [pin_arrival [lindex $chain 0] A]) / [llength $chain]}]
+    set change [expr {int(round(($target - $mean) / $step))}]
+    puts [format "CTS: registers at %.1f ps, lanes' registers at %.1f ps, %d delay buffers, %+d" \
+      $mean $target [llength $chain] $change]
+    if { $change == 0 || ($change < 0 && [llength $chain] == 1) } {
+      break
+    }
+    for {set count 0} {$count < $change} {incr count} {
+      set net [[[lindex $chain end] findITerm Y] getNet]
+      set loads [input_loads $net]
+      lappend chain [new_buffer BUFx12f_ASAP7_75t_L clock_delay_[llength $chain] $net $chain_x $chain_y]
+      move_loads $loads [lindex $chain end]
+    }
+    for {set count 0} {$count < -$change && [llength $chain] > 1} {incr count} {
+      bypass_buffer [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+    }
   }
 }
+delay_top_registers
 
 # LANE DELAY
 # Where the top's registers still arrive after the lanes' with a single
@@ -469,6 +477,9 @@ for {set round 0} {$round < 6} {incr round} {
     move_loads $lane_branches $buffer
     lappend lane_chain $buffer
   }
+}
+if { [llength $lane_chain] > 0 } {
+  delay_top_registers
 }
 
 # DIVIDER TAP
