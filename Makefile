@@ -127,3 +127,13 @@ signoff: vfu_lane-handoff kelso_vfu-handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; bash -c "$$step" || { echo "== FAILED: $$step"; failed=$$((failed + 1)); }; \
 	done; echo "sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
+
+# HAND-OFF
+# Both levels' views from one build folder, their scan chains and a
+# manifest. HANDOFF_RUNS names the runs that built them.
+.PHONY: handoff handoff-selftest
+handoff: vfu_lane-handoff kelso_vfu-handoff
+	HANDOFF_RUNS="$(HANDOFF_RUNS)" scripts/handoff.sh
+
+handoff-selftest:
+	scripts/handoff_selftest.sh

@@ -147,7 +147,8 @@ $(FLOW_BUILD)/$(1)/views/$(1).func.sdc $(FLOW_BUILD)/$(1)/views/$(1).shift.sdc $
 
 .PHONY: $(1)-views $(1)-handoff
 $(1)-views: $(FLOW_BUILD)/$(1)/views/$(1).lef
-$(1)-handoff: $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).v $(FLOW_BUILD)/$(1)/views/$(1).func.sdc $(FLOW_BUILD)/$(1)/6_final.gds
+$(1)-handoff: $(foreach view,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v $(1).spef \
+    $(1).func.sdc $(1).shift.sdc $(1).capture.sdc,$(FLOW_BUILD)/$(1)/views/$(view)) $(FLOW_BUILD)/$(1)/6_final.gds
 endef
 
 $(eval $(call flow_views,vfu_lane))
