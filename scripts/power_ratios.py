@@ -112,8 +112,49 @@ def read_run(work, run):
             "parasitics": 1 - missing / int(nets.group(1))}
 
 
+# POWER OF EACH LEVEL
+# The split that power_ratios.tcl writes must add up to report_power's groups.
+LEVELS = ("top", "u_lane0", "u_lane1", "u_lane2", "u_lane3")
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro")
+KINDS = ("internal", "switching", "leakage")
+SPLIT_TOLERANCE = 1e-3
+
+
+def read_levels(work, run):
+    """{level: {group: [internal, switching, leakage]}} in W."""
+    path = f"{work}/{run}/levels.tsv"
+    try:
+        lines = open(path).read().splitlines()
+        groups = json.load(open(f"{work}/{run}/power.json"))
+    except (OSError, ValueError) as error:
+        fail(f"{run}: {path} or its power report not read ({error})")
+    if not lines or lines[0].split("\t") != ["level", "group", "internal_w", "switching_w", "leakage_w", "cells"]:
+        fail(f"{run}: {path} has no header")
+    split = {level: {group: [0.0, 0.0, 0.0] for group in GROUPS} for level in LEVELS}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[0] not in LEVELS or fields[1] not in GROUPS:
+            fail(f"{run}: unread line in {path}: {line}")
+        split[fields[0]][fields[1]] = [float(value) for value in fields[2:5]]
+    for group in GROUPS:
+        for position, kind in enumerate(KINDS):
+            total = sum(split[level][group][position] for level in LEVELS)
+            reported = groups.get(group, {}).get(kind)
+            if reported is None or abs(total - reported) > max(SPLIT_TOLERANCE * abs(reported), 1e-9):
+                fail(f"{run}: {group} {kind} power of the levels adds up to {total:.6e} W, "
+                     f"report_power gives {reported}")
+    return split
+
+
 def summary(args):
     runs = {run: read_run(args.work, run) for run in ("workload", "idle", "scalar")}
+    print(f"{'run':10} {'level':8} {'logic mW':>9} {'internal':>9} {'switching':>10} {'leakage':>8} "
+          f"{'clock mW':>9} {'macros mW':>10}")
+    for run in runs:
+        for level, groups in read_levels(args.work, run).items():
+            cells = [1e3 * (groups["Sequential"][position] + groups["Combinational"][position]) for position in range(3)]
+            print(f"{run:10} {level:8} {sum(cells):9.3f} {cells[0]:9.3f} {cells[1]:10.3f} {cells[2]:8.3f} "
+                  f"{1e3 * sum(groups['Clock']):9.3f} {1e3 * sum(groups['Macro']):10.3f}")
     print(f"{'run':10} {'std cells mW':>13} {'macros mW':>10} {'pins from dump':>15} {'nets with RC':>13}")
     for run, figures in runs.items():
         print(f"{run:10} {1e3 * figures['cells']:13.3f} {1e3 * figures['macros']:10.3f} "

@@ -129,10 +129,11 @@ for run in "${runs[@]}"; do
   grep -q '^REPLAY PASS' "$work/$run/replay.log" || { echo "FAIL: no passing netlist run $run in $work"; exit 1; }
 done
 power() {
-  rm -f "$work/$1/power.json"
+  rm -f "$work/$1/power.json" "$work/$1/levels.tsv"
   POWER_LIBS="${libraries[*]}" POWER_LANE_NETLIST=$lane_netlist POWER_TOP_NETLIST=$top_netlist \
     POWER_LANE_SPEF=$lane_spef POWER_TOP_SPEF=$top_spef POWER_SDC=constraints/kelso_vfu.func.sdc \
     POWER_VCD=$work/$1/activity.vcd POWER_SCOPE=power_replay_tb/dut POWER_JSON=$work/$1/power.json \
+    POWER_LEVELS=$work/$1/levels.tsv \
     timeout 1800 sta -no_init -no_splash -exit scripts/power_ratios.tcl > "$work/$1/sta.log" 2>&1
 }
 start=$SECONDS

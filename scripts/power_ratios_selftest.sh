@@ -52,6 +52,19 @@ done
 expect_fail missing_spef "^FAIL: .*6_final.spef missing or empty" \
   env POWER_WORK="$spoiled/no_spef" POWER_TOP_SPEF="$spoiled/no_spef/6_final.spef" scripts/power_ratios.sh power
 
+# LEVEL SPLIT THAT DOES NOT ADD UP
+# The top's clock network is left out of the workload's split.
+for run in "${runs[@]}"; do
+  mkdir -p "$spoiled/split/$run"
+  for file in sta.log power.json levels.tsv; do
+    ln -s "$(realpath "$work/$run/$file")" "$spoiled/split/$run/$file"
+  done
+done
+rm "$spoiled/split/workload/levels.tsv"
+grep -v $'^top\tClock\t' "$work/workload/levels.tsv" > "$spoiled/split/workload/levels.tsv"
+expect_fail split "^FAIL: workload: Clock internal power of the levels" \
+  python3 scripts/power_ratios.py summary --work "$spoiled/split"
+
 # SPOILED PORT TRACE
 # iss_ready_o is the top bit of the output word, alone in its hex digit. It
 # is flipped in the first sample of the workload window, and the netlist run
@@ -78,4 +91,4 @@ if [ "$failures" -ne 0 ]; then
   echo "SELFTEST FAIL: $failures spoiled inputs not caught"
   exit 1
 fi
-echo "selftest: the power ratio check fails on swapped activity, missing parasitics and a spoiled port trace"
+echo "selftest: the power ratio check fails on swapped activity, missing parasitics, a level split that does not add up and a spoiled port trace"
