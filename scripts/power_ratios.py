@@ -127,7 +127,7 @@ def read_levels(work, run):
         lines = open(path).read().splitlines()
         groups = json.load(open(f"{work}/{run}/power.json"))
     except (OSError, ValueError) as error:
-        fail(f"{run}: {path} or its power report not read ({error})")
+        fail(f"{run}: {path} or its power report not read ({error}); scripts/power_ratios.sh power writes both")
     if not lines or lines[0].split("\t") != ["level", "group", "internal_w", "switching_w", "leakage_w", "cells"]:
         fail(f"{run}: {path} has no header")
     split = {level: {group: [0.0, 0.0, 0.0] for group in GROUPS} for level in LEVELS}
