@@ -2,13 +2,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-work=${CLOCK_WORK:-build/clock_insertion}
+corner=${CLOCK_CORNER:-slow}
+work=${CLOCK_WORK:-build/clock_insertion$([ "$corner" = slow ] || echo "_$corner")}
 top_netlist=${FLAT_TOP_NETLIST:-build/flow/kelso_vfu/6_final.v}
 lane_netlist=${FLAT_LANE_NETLIST:-build/flow/vfu_lane/6_final.v}
 top_spef=${FLAT_TOP_SPEF:-build/flow/kelso_vfu/6_final.spef}
 lane_spef=${FLAT_LANE_SPEF:-build/flow/vfu_lane/6_final.spef}
 sdc=${CLOCK_SDC:-constraints/kelso_vfu.func.sdc}
-corners=slow
+corners=$corner
 threads=${FLAT_THREADS:-4}
 limit=${FLAT_TIMEOUT:-3600}
 
@@ -18,9 +19,11 @@ rm -f "$work/clock.result" "$work/clock.log" "$work/summary.txt"
 mkdir -p "$work"
 md5sum "$top_netlist" "$lane_netlist" "$top_spef" "$lane_spef" "$sdc" > "$work/inputs.md5"
 
-# FLAT SESSION AT SS
+# FLAT SESSION
+# The limits are the specification's at SS. A run at FF gives the fast
+# corner's figures under the same checks.
 set +e
-FLAT_LIBS="$(libraries slow)" FLAT_SDC=$sdc FLAT_RESULT=$work/clock.result \
+FLAT_LIBS="$(libraries "$corner")" FLAT_SDC=$sdc FLAT_RESULT=$work/clock.result \
   timeout "$limit" sta -no_init -no_splash -threads "$threads" -exit scripts/clock_insertion.tcl \
   > "$work/clock.log" 2>&1
 status=$?
@@ -34,6 +37,7 @@ fi
 
 # SUMMARY
 {
+  echo "corner $corner"
   grep -E '^(annotation|clock|group) ' "$work/clock.result"
   awk '$1 == "macro" { n++; t = $3 + 0; s += t; if (n == 1 || t < lo) lo = t; if (n == 1 || t > hi) hi = t }
     END { if (n) printf "macros: %d clock pins, %.1f to %.1f ps, mean %.1f ps (not judged)\n", n, lo, hi, s / n
