@@ -179,6 +179,43 @@ def ir_section(results, label):
     return lines + [""]
 
 
+# FEED POINTS
+# The points at which sign-off fed the top, as its own script gives them,
+# against the points that the run's power grid stage wrote for its layout.
+SOURCE = re.compile(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]')
+
+
+def signoff_sources(build, level, rail):
+    script = read_text(f"{build}/signoff/{level}/ir/{rail}.tcl")
+    line = re.search(r"^set ::so::sources (.*)$", script, re.M)
+    if not line:
+        fail(f"{build}/signoff/{level}/ir/{rail}.tcl gives no feed points")
+    dbu = def_units(f"{build}/signoff/{level}/layout/final.def")
+    points = [(layer, (int(x0) + int(x1)) / (2 * dbu), (int(y0) + int(y1)) / (2 * dbu))
+              for layer, x0, y0, x1, y1 in SOURCE.findall(line.group(1))]
+    if not points:
+        fail(f"{build}/signoff/{level}/ir/{rail}.tcl: no feed point read")
+    return points
+
+
+def bump_comparison(build, used):
+    path = f"{build}/flow/kelso_vfu/reports/2_3_bump_sources.toml"
+    written = tomllib.loads(read_text(path)).get("sources", {})
+    matched, total, stage = 0, 0, 0
+    for rail in RAILS:
+        stage += len(written.get(rail, []))
+        for _, x, y in used[rail]:
+            total += 1
+            matched += any(abs(x - other_x) < 0.01 and abs(y - other_y) < 0.01
+                           for _, other_x, other_y in written.get(rail, []))
+    if matched == total == stage:
+        return "These are the points that the run's power grid stage wrote for its layout."
+    share = "None" if matched == 0 else f"Only {matched}"
+    return (f"{share} of these {total} points are among the {stage} that the run's power grid stage wrote for its "
+            "layout, because sign-off reads them from its configuration (``signoff/kelso_vfu.toml``), which holds "
+            "a list written for another layout. The figures below are those of the configuration's points.")
+
+
 # SIGN-OFF POWER
 # The figures of sign-off's power check, and its macro power split into the
 # Liberty view's part, from its table of instances, and the part it adds.
@@ -219,12 +256,21 @@ def colour(values, top):
     return (COLOURS[low] * (1 - weight) + COLOURS[low + 1] * weight).astype(numpy.uint8)
 
 
+def def_units(path):
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                return int(match.group(1))
+    fail(f"{path} gives no UNITS DISTANCE MICRONS")
+
+
 def die_area(path):
     with open(path) as stream:
         for line in stream:
             match = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if match:
-                x0, y0, x1, y1 = (int(value) / 1000 for value in match.groups())
+                x0, y0, x1, y1 = (int(value) / def_units(path) for value in match.groups())
                 return x1 - x0, y1 - y0
     fail(f"{path} gives no DIEAREA")
 
@@ -235,7 +281,7 @@ def lane_places(path):
         for line in stream:
             match = re.match(r"^\s*- (u_lane\d) vfu_lane \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
             if match:
-                places.append((int(match.group(2)) / 1000, int(match.group(3)) / 1000))
+                places.append((int(match.group(2)) / def_units(path), int(match.group(3)) / def_units(path)))
     return places
 
 
@@ -345,8 +391,8 @@ def document(args):
     check_inputs(build)
     tables = power_tables(build)
     results = ir_results(build)
-    power_settings = tomllib.loads(read_text("signoff/kelso_vfu.toml"))["power"]
-    sources = {"kelso_vfu": {rail: power_settings.get("sources", {}).get(rail, []) for rail in RAILS}, "vfu_lane": {}}
+    sources = {"kelso_vfu": {rail: signoff_sources(build, "kelso_vfu", rail) for rail in RAILS}, "vfu_lane": {}}
+    bump_sentence = bump_comparison(build, sources["kelso_vfu"])
     os.makedirs(args.pictures, exist_ok=True)
     scales = {}
     for level in LEVELS:
@@ -422,10 +468,12 @@ def document(args):
         "=======",
         "",
         "Sign-off analyses static drop at the power of its full-load run. The lane is",
-        "fed over its M6 power pins, and the top at three points on the M9 straps under",
+        "fed over its M6 power pins, and the top at points on the M9 straps under",
         f"each bump ({len(sources['kelso_vfu']['VDD'])} points for VDD, {len(sources['kelso_vfu']['VSS'])} for VSS), "
         "with each lane at the",
-        "lane's own power. Static drop is linear in current, so the drop at 1.25 times",
+        f"lane's own power. {bump_sentence}",
+        "",
+        "Static drop is linear in current, so the drop at 1.25 times",
         "full load is the full-load drop times 1.25. The levels' drops add, since the",
         "lane's supply pins sit at the far end of the top's grid.",
         "",
