@@ -137,3 +137,18 @@ handoff: vfu_lane-handoff kelso_vfu-handoff
 
 handoff-selftest:
 	scripts/handoff_selftest.sh
+
+# DOCUMENT FIGURES
+# The power note and the measured blocks of the integration notes from the
+# build folder of a make signoff run, which LANE_RUN, TOP_RUN and RUN_COMMIT
+# name. The power split reuses that run's activity. A limit missed at FF
+# still leaves its figures, which the notes give.
+.PHONY: doc-figures
+doc-figures:
+	@[ -n "$(LANE_RUN)" ] && [ -n "$(TOP_RUN)" ] && [ -n "$(RUN_COMMIT)" ] || \
+	  { echo "LANE_RUN, TOP_RUN and RUN_COMMIT must name the runs of the build folder"; exit 1; }
+	scripts/power_ratios.sh power
+	-CLOCK_CORNER=fast scripts/clock_insertion.sh
+	scripts/port_timing.sh
+	python3 scripts/power_doc.py --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --commit $(RUN_COMMIT)
+	python3 scripts/integration_figures.py --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --commit $(RUN_COMMIT)
