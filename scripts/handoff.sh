@@ -135,6 +135,7 @@ manifest=$out/manifest.tsv
   echo "# commit $commit"
   echo "# runs ${runs:-not named}"
   echo "# SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C; the three SPEF files of a level are one extraction"
+  echo "# SDC times in ps and loads in fF, the kit's Liberty units, since write_sdc writes no set_units"
   printf 'file\tlevel\tview\tcorner_or_mode\tbytes\tsha256\n'
   for view in "${views[@]}"; do
     read -r level kind corner source target <<< "$view"
