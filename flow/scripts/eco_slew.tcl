@@ -331,8 +331,10 @@ global_route -end_incremental -verbose
 # point (DRT-1231) on a net that was not touched. The message that the stage
 # catches holds only the error code (run T34), so the pins are read from
 # the router's lines in this stage's log, and found by query too: a
-# standard cell's signal pin that has no preferred access point. The nets of
-# those pins' cells then lose their wires, and routing starts again.
+# standard cell's signal pin that has no preferred access point. Routing the
+# nets of those pins' cells again did not converge (T34's database stayed at
+# 437 violations for 60 passes, T36's at 392), so every signal wire is
+# destroyed and the whole design is routed again on the global guides.
 proc log_unreachable_pins {} {
   set found {}
   if { ![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)] } {
@@ -401,26 +403,23 @@ for {set attempt 0} {1} {incr attempt} {
   }
   puts "ECO: pins without access point, [llength $logged] in the log: [lrange $logged 0 9]"
   puts "ECO: pins without access point, [llength $queried] by query: [lrange $queried 0 9]"
-  set nets {}
-  set cells {}
-  foreach pin [concat $logged [lrange $queried 0 199]] {
-    set inst [pin_cell $block $pin]
-    if { $inst eq "NULL" } {
+  foreach pin $logged {
+    if { [pin_cell $block $pin] eq "NULL" } {
       puts "ECO: no cell found for pin $pin"
-      continue
-    }
-    dict set cells [$inst getName] 1
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-      }
     }
   }
-  if { [dict size $nets] == 0 } {
-    error "ECO slew: no cell found for the routing error: $message"
-  }
-  puts "ECO: routing stopped on a pin without access point, [dict size $nets] nets of [dict size $cells] cells routed again"
-  destroy_wires [dict values $nets]
+  set nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+  puts "ECO: routing stopped on a pin without access point, all [llength $nets] signal nets routed again"
+  destroy_wires $nets
+}
+
+# A patch that leaves routing violations stops the flow here, ahead of
+# fill and the final report.
+set drc_report [open $::stage_dir/reports/5_6_eco_slew_drc.rpt]
+set violations [regexp -all {violation type:} [read $drc_report]]
+close $drc_report
+if { $violations > 0 } {
+  error "ECO slew: detailed routing left $violations violations"
 }
 
 set report $::stage_dir/reports/5_6_eco_slew_antennas.rpt
