@@ -48,8 +48,8 @@ First review
      - A slot is read from the bank only with its pending bit clear, and the
        bypass covers it from the result register to the bank write without a
        gap. A read never meets a write of its row, and the bank wrapper asserts
-       it. Routed B chains through the S queue and the lanes' routed-B input
-       register in 10 cycles, two over the limit.
+       it. Routed B chains through the register path's chained transfer in 9
+       cycles with one pipe, one over the limit (specified, not yet built).
      - ``+test=chaining`` (gaps of 0 to 9 cycles, conflict on the other
        operand, routed B), ``model/sequencer.m``. The routed-B latency is a
        miss, listed in the specification under Known misses and weaknesses.
@@ -234,10 +234,13 @@ cases.
        v1 overwrote v1 while an older VMADD still read it, and a VMADD result in
        v1 was replaced by the late beats of an older load to v1.
      - high
-     - WAW and WAR dispatch rules. No writer dispatches while an in-flight
-       operation writes its ``vd``, or while an in-flight arithmetic operation
-       or store reads it. An accumulate chain therefore waits for each
-       operation to complete, which is listed as a weakness.
+     - WAW and WAR dispatch rules for loads and stores. A load waits while an
+       in-flight operation writes or reads its ``vd``, and an arithmetic
+       operation while an in-flight load writes its ``vd`` or an in-flight
+       store reads it. Two arithmetic operations on one register are ordered
+       by the lanes (promotion, pending bits and result write queue), so an
+       accumulate chain no longer waits for each operation to complete
+       (specified, not yet built).
      - ``+test=chaining``, ``+test=loads``, ``model/sequencer.m``
    * - S2
      - With one epoch bit, a beat of a load cancelled by ``core_rst_n`` entered
@@ -308,8 +311,9 @@ wrong operand, a deadlock or a lost collector entry in the lane as built.
        and a bank read. The consumer completes 10 cycles after the producer
        (simulated).
      - medium
-     - None yet. Pending bits cover whole slots, and one bit for each half
-       would remove the wait. Listed under known misses in the specification.
+     - A pending bit for each half, bank reads of the halves whose bits are
+       clear, and a one-pipe lane that takes first whichever element of a slot
+       is ready, so the consumer takes 8 cycles (specified, not yet built).
      - ``+test=chaining`` (``chained_longer_consumer_latency``, held to the
        specified 10 and 11 cycles)
    * - H3

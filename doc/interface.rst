@@ -562,7 +562,7 @@ edge.
    * - ``rd_valid_o``
      - out
      - 1
-     - S queue head valid
+     - S queue head valid, or a chained word offered (from registers)
    * - ``rd_ready_i``
      - in
      - 1
@@ -570,7 +570,9 @@ edge.
    * - ``rd_data_o``
      - out
      - 64
-     - S queue head (a register)
+     - S queue head, each half marked by ``chain_q`` taken instead from the
+       word that completes in the result register in this cycle (a
+       multiplexer with a register select)
    * - ``xb_valid_i``
      - in
      - 1
@@ -578,13 +580,12 @@ edge.
    * - ``xb_ready_o``
      - out
      - 1
-     - B collector has room, counting a word in the input register (register
-       output)
+     - B collector has room after the coming edge (register output)
    * - ``xb_data_i``
      - in
      - 64
-     - crossbar outputs ``2j`` (low) and ``2j+1`` (high), captured in the
-       lane's routed-B input register
+     - crossbar outputs ``2j`` (low) and ``2j+1`` (high), loaded into the B
+       collector at the edge that ends the cycle in which it is offered
    * - ``lx_valid_o``
      - out
      - 1
@@ -699,11 +700,13 @@ Where requests meet
        are held one edge before the four-entry queue could overflow. No result
        is lost.
    * - A result and a load word for the same register
-     - Never in flight together. The WAW dispatch rule keeps one writer per
-       register.
+     - Never in flight together. The dispatch rules keep a load the only writer
+       of its register.
    * - A read and a write of one row at one edge
-     - Never happens, since a slot is read only when its pending bit is clear
-       or from the bypass. The bank wrapper asserts this in simulation.
+     - Never happens. A half is read from its bank only when its pending bit is
+       clear, and a slot is not read from its bank in a cycle in which a write
+       queue entry or the lane input register holds any half of it. The bank wrapper asserts this in
+       simulation.
    * - Beat whose index was already received (duplicate)
      - Dropped and counted. The first copy is used.
    * - Beat index at or above ``ceil(vl / 8)``
@@ -758,11 +761,15 @@ Where requests meet
      - Each operation uses the value at its dispatch (see Operation word).
    * - Two operations done in one cycle
      - The lower in-flight id completes first, the other in a later cycle.
-   * - An operation that writes a register which an in-flight operation
-       writes, or an in-flight arithmetic operation or store reads
+   * - A load of a register that an in-flight operation writes or reads, or an
+       arithmetic operation that writes a register which an in-flight load
+       writes or an in-flight store reads
      - It waits at the head of the issue queue until that operation is done
-       (the specification's dispatch rules). An accumulate chain thus
-       dispatches one operation per completion.
+       (the specification's dispatch rules).
+   * - Two arithmetic operations on one register
+     - They dispatch back to back, and the lanes keep their writes and reads in
+       order. With one pipe an accumulate chain of 64-element operations
+       dispatches every 16 cycles.
    * - Reserved opcode
      - Takes an in-flight entry, is done at dispatch and completes with no
        effect or flags.

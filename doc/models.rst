@@ -76,7 +76,10 @@ history meet in one state. The checks are:
 
 - Data. Every operand read and store read, from a bank or a bypass, gets the version it recorded.
 - Order. Every bank write of a register slot carries the next version of that slot.
-- Ownership. There is at most one in-flight writer per register.
+- Ownership. There is at most one in-flight writer per register, or, with arithmetic ordered by
+  the lanes, a load is the only in-flight writer of its register.
+- Bypass. At most one source holds a slot that a stream looks up.
+- Bits before writes. No result is written before its op's pending bits are set.
 - No lost result. A result never finds the write queue full, and when an arithmetic op completes,
   every slot it wrote holds its version.
 - A bank read never meets a write of the same row at the same edge.
@@ -98,11 +101,11 @@ gap. The sizes are:
    * - Item
      - Size
    * - Registers
-     - 3, or 2
+     - 3, 2, or 1
    * - Slots per register, banks
      - 2, 2 (bank ``(v + p) mod 2``)
    * - In-flight table
-     - 3, or 2
+     - 3, 2, or 4 with one register
    * - Issue queue
      - head only
    * - Collectors A, C and the S queue
@@ -161,10 +164,29 @@ A sixth setting, ``STORE_WAITS: false``, lets a store leave the op queue whateve
 register holds. It removes the rule that orders stores behind the pending bits of earlier
 arithmetic ops and is run to show that the rule is needed.
 
+Arithmetic ordered by the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``ARITH_ORDER`` (the default; the as-built runs set it false) the model follows the
+specification's rules for two arithmetic ops on one register:
+
+- The top holds no arithmetic op for another. A load waits for every in-flight writer or reader of
+  its ``vd``, and an arithmetic op for an in-flight load of its ``vd`` or store of it.
+- The op in the next-op register is promoted only once no older arithmetic op of the lane is still
+  in the table with the same ``vd`` (``PROMOTE_WAITS``). The older op leaves the table at its last
+  bank write, and promotion may come at that edge.
+- A stream waits on the bits of its own op's ``vd`` until the op is promoted
+  (``OWN_AFTER_PROMOTE``). The S reads of a routed op do the same for its ``vc``.
+- A result leaves the write queue only in a cycle after the one in which its op's bits were set
+  (``WRITE_WAITS``).
+
+Each of the three lane rules can be turned off on its own, and those runs must stop on a
+counterexample.
+
 Results
 -------
 
-The runs below were measured with 4 threads. The whole script took 9 min 18 s. A run that stops on a counterexample explores a
+The runs below were measured with 4 threads. The whole script took 15 min 47 s. A run that stops on a counterexample explores a
 different number of states each time, since the threads race to the first error.
 
 .. list-table::
@@ -184,47 +206,47 @@ different number of states each time, since the threads race to the first error.
      - drain rule, 3 beats, 1 reset, safety only
      - pass
      - 10,525,858
-     - 88 s
+     - 87 s
    * - ``load_return_no_drain_rule``
      - epoch flip only, 1 reset
      - counterexample, as expected
-     - 54,989
-     - 1 s
+     - 84,792
+     - 0 s
    * - ``load_return_early_reuse``
      - issue unit names an allocated entry
      - counterexample, as expected
-     - 982
+     - 2,390
      - 0 s
    * - ``load_return_port_first``
      - port beat goes straight whatever the buffer read does
      - counterexample, as expected
-     - 5,506
+     - 1,621
      - 0 s
    * - ``sequencer_pending_as_written``
      - bits set at acceptance, no exemption
      - deadlock, as expected
-     - 285,049
+     - 148,283
      - 0 s
    * - ``sequencer_own_pending_only``
      - an op ignores its own pending bits only
      - deadlock, as expected
-     - 13,239,906
-     - 58 s
+     - 6,051,287
+     - 27 s
    * - ``sequencer_pending_at_engine_take``
      - bits set when the engine takes the op, own ``vd`` exempt, 4 ops, 2-slot ops
      - counterexample, as expected
-     - 10,180,149
-     - 62 s
+     - 2,258,201
+     - 12 s
    * - ``sequencer_ops3_regs2``
      - pending rule below, 3 ops, 2 registers, write queue 1
      - pass
      - 4,201,625
-     - 36 s
+     - 29 s
    * - ``sequencer_ops2_regs3``
      - pending rule below, 2 ops, 3 registers, write queue 1
      - pass
      - 7,955,245
-     - 64 s
+     - 60 s
    * - ``sequencer_ops3_regs2_queue2``
      - pending rule below, 3 ops, 2 registers, write queue 2, no hold covers
      - pass
@@ -234,22 +256,62 @@ different number of states each time, since the threads race to the first error.
      - lane as built, routed B, 3 ops, 2 registers, write queue 1, 2-slot ops
      - pass
      - 2,653,623
-     - 20 s
+     - 19 s
    * - ``sequencer_built_ops3_regs2``
      - lane as built, no routed B, 3 ops, 2 registers, write queue 1
      - pass
      - 4,554,025
-     - 37 s
+     - 33 s
    * - ``sequencer_built_ops2_regs3``
      - lane as built, no routed B, 2 ops, 3 registers, write queue 1
      - pass
      - 6,234,283
-     - 51 s
+     - 48 s
    * - ``sequencer_built_store_passes_next_op``
      - lane as built, a store may pass an op in the next-op register, 3 ops, 2 registers
      - counterexample, as expected
-     - 3,234,998
-     - 15 s
+     - 176,736
+     - 1 s
+   * - ``sequencer_ordered_ops3_regs2``
+     - arithmetic ordered by the lanes, no routed B, 3 ops, 2 registers, write queue 1, 2-slot ops
+     - pass
+     - 2,616,939
+     - 21 s
+   * - ``sequencer_ordered_ops2_regs3``
+     - arithmetic ordered by the lanes, no routed B, 2 ops, 3 registers, write queue 1
+     - pass
+     - 15,205,181
+     - 126 s
+   * - ``sequencer_ordered_ops2_regs3_routed``
+     - arithmetic ordered by the lanes, routed B, 2 ops, 3 registers, write queue 1, 2-slot ops
+     - pass
+     - 29,167,699
+     - 221 s
+   * - ``sequencer_ordered_ops4_regs1_routed``
+     - arithmetic ordered by the lanes, routed B, 4 ops, 1 register, 5 versions
+     - pass
+     - 2,389,797
+     - 24 s
+   * - ``sequencer_ordered_own_register_exempt``
+     - as above, own ``vd`` exempt before promotion, 3 ops, 2 registers
+     - counterexample, as expected
+     - 338,614
+     - 1 s
+   * - ``sequencer_ordered_promotion_without_wait``
+     - as above, promotion does not wait for an older writer, 3 ops, 2 registers
+     - counterexample, as expected
+     - 759,198
+     - 3 s
+   * - ``sequencer_ordered_write_before_bits``
+     - as above, a result may leave the write queue before its bits are set, no routed B
+     - counterexample, as expected
+     - 1,105,089
+     - 6 s
+   * - ``sequencer_ordered_store_passes_next_op``
+     - as above, a store may pass an op in the next-op register, 3 ops, 2 registers
+     - counterexample, as expected
+     - 1,344,797
+     - 6 s
 
 The as-built runs were split by time. The routed run keeps three ops but only two-slot ops. The
 same run with ops of one or two slots passed once on its own (25,384,699 states in 227 s), which
@@ -432,6 +494,42 @@ The top's WAR rule between arithmetic ops was kept in the as-built runs. With bi
 promotion an older reader cannot meet a younger writer's bit, so the rule may be redundant in this
 lane, but a run without it (three ops, two registers, routed B, ops of one or two slots) found no
 error in 300 s and gave no verdict, so this is not checked.
+
+Two arithmetic writers of one register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four passing runs with arithmetic ordered by the lanes hold every check. They reach two
+arithmetic writers of one register in flight, an accumulating op reading its destination while the
+older writer still has words left (from the bank and from the bypass), a promotion held by the
+older writer, a result held in the write queue until its bits are set, a load waiting for two
+arithmetic writers of its register, a store waiting in the lane behind them, and a routed S read of
+the op's own destination behind an older writer. With each lane rule taken out the checker stops
+at once, with ops of one slot:
+
+#. Own destination exempt before promotion: VMADD v1 with A = C = v0, then VMADD v1 with A = v1 and
+   C = v0, back to back. The second op's A stream reads v1 from the bank while the first op's bit
+   is set, since the bit counts as its own, and gets the old v1.
+#. Promotion without the wait: VMADD v0 with A = v1 and C = v0, then VMADD v0 with A = C = v0. The
+   second op is promoted once its streams start, so the exemption applies while the first op's bit
+   of v0 is still set, and its A stream reads the old v0.
+#. Write before the bits: VMADD v1 with A = C = v0, then the same op again, back to back. The
+   second op issues behind the first, and its word reaches the head of the write queue right after
+   the first op's word. The second op is promoted at the edge that writes the first op's word, its
+   bit would be set one edge later, and its word is written at that same edge, which would leave
+   a bit set that no write clears.
+#. Store passing the next-op register: VMADD v1 with A = C = v0 (two slots), VMADD v0 with
+   A = C = v0 (one slot) and VSTORE v0. The store leaves the op queue while the second op waits in
+   the next-op register and reads the v0 that the second op is about to replace, as in the
+   as-built case.
+
+Two larger runs were made once outside the script. With three ops, two registers, no routed B
+and ops of one or two slots the model passed (36,892,325 states in 276 s). With three ops, two
+registers, routed B and two-slot ops no check failed in 48,909,777 states (407 s), but the run
+reported a cover as not reached, a store reading a register while two arithmetic writers of it
+are in flight. That case cannot arise, since a store leaves the op queue only with the next-op
+register empty, which takes the younger writer's promotion and so the older writer's last write.
+The cover was replaced by the store waiting in the lane, and both runs are too long for the
+script.
 
 The as-built configuration leaves out the following, beyond what the other configurations leave
 out:

@@ -381,49 +381,130 @@ operation has set its pending bits.
 The arith engine holds a next-op register and an issue queue of two operations
 whose slots go to the pipes. An operation waits in the next-op register while
 the streams finish the current operation. Each of its streams starts as soon as
-the same stream has completed the current operation's last slot, and the operation
-becomes current once all its streams have started. A chained operation
-therefore never keeps the streams of the operation behind it from reading
-ahead.
+the same stream has completed the current operation's last slot. A chained
+operation therefore never keeps the streams of the operation behind it from
+reading ahead.
+
+The operation in the next-op register becomes current (is promoted) at an edge
+at which both of these hold:
+
+* every stream A, B and C has left the current operation, so each stream it
+  uses has started on it;
+* no older arithmetic operation of this lane has a result word of the same
+  ``vd`` left to write. Such a word is in the issue queue (an older operation
+  with slots left to issue), in a pipe stage, in the assembly register, in the
+  result register or in the result write queue. A word written at this edge
+  no longer counts.
+
+The next operation enters the next-op register at the promoting edge. The
+second condition is new with the dispatch rules that let two arithmetic
+operations on one register be in flight together. It keeps the pending bits of
+a register to one writer at a time (see Pending bits). It does not hold the
+operation's streams or its pipe issue, which go on as before, so an
+accumulating operation still chains on its predecessor's results.
 
 Pending bits
 ------------
 
-Each lane holds a pending bit for every register slot (32 x 8). A load sets
-``pending[vd][p]`` at the edge at which the lane accepts it, directly from
-``op_word_i``. An arithmetic operation sets its bits one edge after it becomes
-current. Bits are set only for slots ``p`` that hold an active element of this
-lane. A bank write of ``(v, p)``, by a result or a load word, clears the bit. The
-dispatch rules at the top leave at most one writer of a register in flight, so
-one bit per slot is enough.
+Each lane holds two pending bits for every register slot, one for each half of
+the word (32 x 8 x 2). ``pending[v][p][h]`` set means that a write of half
+``h`` of slot ``(v, p)`` is still to come, so the bank does not hold that half
+for a reader.
+
+* A load sets ``pending[vd][p][h]`` at the edge at which the lane accepts it,
+  directly from ``op_word_i``, for every half that holds an active element of
+  the load in this lane (``8p + 2j + h < vl``).
+* An arithmetic operation sets its bits one edge after it becomes current, for
+  every half that holds one of its active elements in this lane.
+* A bank write of ``(v, p)``, by a result word or a load word, clears the bits of
+  the halves in its mask. A set and a clear of one bit at one edge never belong
+  to the same writer, and the set wins.
+
+The bits of one register belong to one writer at a time. The dispatch rules keep
+a load the only writer of its register in flight. Two arithmetic operations on
+one register can be in flight together, but the younger one is promoted only
+once the older one has written its last word of that register, so its bits are
+set only after every bit of the older one has cleared. One bit for each half is
+therefore enough, and a set bit always stands for the youngest writer that has
+set bits.
+
+A result word is written only at an edge after the one that set its
+operation's bits. Without this rule the first word of an operation promoted
+late could reach its bank before its bits are set, and the set would then leave
+a bit that no write clears. The word waits at the head of the result write
+queue, at most two edges after the older operation's last word of the
+register is written.
 
 A load's first word may reach the lane input register at the same edge as its
 operation, never earlier, or its bank write could come at or before the set
-and leave the bit set. The top
-sends it one edge later at the earliest, since a beat goes to the crossbar only
-in the cycle after its load dispatches.
+and leave the bit set. The top sends it one edge later at the earliest, since a
+beat goes to the crossbar only in the cycle after its load dispatches.
 
-A stream does not wait on the pending bits of its own operation's ``vd``. The
-dispatch rules make the operation the only writer of ``vd`` in flight, so a set
-bit there stands for its own write, which comes after its reads. Without this
-rule an accumulating multiply-add (``vd`` equal to ``vc``) would wait on itself.
-The S reads of a routed-B operation follow the same rule for its ``vb``.
+A stream waits on the pending bits of every register it reads, with one
+exception. Once its operation is current, a stream does not wait on the bits of
+its own operation's ``vd``. From that edge on no older writer of ``vd`` has a
+word left, so a set bit there stands for the operation's own write, which comes
+after its reads. Before that edge the bits may belong to an older arithmetic
+operation that writes the same register, and the stream waits on them as on any
+other register. This is what orders an accumulate chain (``vd`` equal to
+``vc``): each operation reads its predecessor's results through the bypass or,
+once they are written, from the bank. The S reads of a routed-B operation follow
+the same rule for its ``vb``.
+
+An older operation that reads a register never waits on the bits of a younger
+writer of it, because the younger operation is promoted only after every stream
+has left the older operation's last slot.
 
 Operand streams and collectors
 ------------------------------
 
 Streams A, B and C (only those the current operation uses) each walk slots 0 to
-``nslots - 1``. A stream takes slot ``(v, p)`` from a bypass source that holds
-``(v, p)`` in this cycle with every half that the slot needs in this lane (a
-whole word where the slot has no active element here). Otherwise it reads the
-bank, but only when ``pending[v][p]`` is clear. Where the slot needs both
-halves and a source holds the low half alone, the stream takes that half at
-once into a new collector entry and stays on the slot. It then completes the
-same entry with the whole word from a bypass source, or from the bank once the
-pending bit is clear, and moves on. A stream starts on the next operation in
-the cycle in which it completes the current one's last slot and reads its first
-slot in the next cycle, so a stream loses no cycle between operations. The S
-stream, and B while it takes routed words, take whole words only.
+``nslots - 1``, and the S stream walks the slots of a store or a routed-B
+operation. On each slot a stream needs the halves that hold active elements of
+its operation in this lane. The S stream needs both halves of every slot, since
+the register path can move any element of a beat to any place, and so does a
+stream on a slot with no active element in this lane.
+
+A stream fills one collector entry per slot, half by half, and stays on the slot
+until the entry holds every half it needs. In each cycle, for its slot
+``(v, p)``:
+
+* It takes every needed half that is missing from the entry from a bypass source
+  that holds that half of ``(v, p)`` in this cycle. The halves load into the
+  entry at the end of the cycle.
+* If no entry of the result write queue and not the lane input register holds
+  any half of ``(v, p)`` in this cycle, it may request a bank read of the
+  slot. The read brings every missing needed half
+  whose pending bit is clear in this cycle (subject to the own-register rule
+  above), and those halves land in the entry at the end of the next cycle.
+* The entry is made the first time the stream takes or reads a half for the
+  slot, and the stream moves to the next slot in the cycle in which the last
+  missing half is taken from a source or requested from the bank.
+
+A slot is not read from its bank in a cycle in which a write queue entry or the
+lane input register holds any half of it, because those are the words that can
+be written at the end of the cycle, and a bank must never read a row at the
+edge that writes it. With one bit per
+half a half can be readable while the other is not (the old high half of a slot
+whose writer writes the low half alone, for example), and this rule keeps such
+a read off the edge that writes the other half.
+
+A stream starts on the next operation in the cycle in which it completes the
+current one's last slot and reads its first slot in the next cycle, so a stream
+loses no cycle between operations. B, while it takes routed words, takes whole
+words from the register path (see S engine and routed B).
+
+Worked case (a consumer one element longer than its producer). Producer
+``vmadd v24`` with ``vl`` 7 writes the low half of slot 0 in lane 3 (element 6)
+and leaves the high half (element 7). The consumer ``vmadd v25 = v24 * v5 + v6``
+with ``vl`` 8 needs both halves there. Its stream A finds the high bit of
+``(v24, 0)`` clear and reads that half from the bank as soon as it reaches the
+slot, long before the result. The low half comes from the result register in the
+cycle in which the producer's result is complete. With one pipe the consumer's
+high element goes into the pipe as soon as its high halves are present (see
+below), and its low element a cycle after the low half arrives. Lanes 0 to 2
+chain as for equal lengths, so the consumer takes 8 cycles after its producer,
+against 10 with one bit per slot (11 from a producer of one element).
 
 Each bank has one read port and an arbiter that grants one read per cycle with
 the priority A, B, C, S. Two streams that name the same register at the same
@@ -434,13 +515,16 @@ collectors, so a conflict costs cycles but never a wrong slot.
 
 The collectors are queues of three entries for A, B, C and S, each entry with a
 present bit for each half, and the heads of A, B and C are the pipes' operand
-registers. Slot ``p`` issues when the heads it needs hold the halves of its
-active elements and the pipes are not held. With two pipes, pipe 0 takes the
-low element and pipe 1 the high element in one cycle. With one pipe, the pipe
-takes the low element once the low halves are present and then the high one
-once the high halves are, at the earliest in the next cycle, and the low result
-waits in an assembly register until the high result completes the word.
-A slot whose high element is inactive issues once. A slot with no active
+registers. A bank read lands only the halves that it was requested for, and a
+take from a source loads only the halves taken, so each half of an entry has
+its own load enable. Slot ``p`` issues when the heads it needs hold the halves
+of its active elements and the pipes are not held. With two pipes, pipe 0 takes
+the low element and pipe 1 the high element in one cycle. With one pipe, the
+pipe first takes the element whose half is present in every head it needs, the
+low one when both are, and the other element at the earliest in the next
+cycle. The first result waits in an assembly register until the second completes
+the word, and the pipe tag records which element came first. A slot whose high
+element is inactive issues once. A slot with no active
 element in this lane (a routed-B operation gives every lane
 ``ceil(vl / 8)`` slots) still passes the pipe, with an empty mask, and writes
 nothing.
@@ -453,9 +537,9 @@ The bypass sources are:
 * the result word, valid only in the cycle in which it is complete in the
   result register (with one pipe, the cycle in which the high result arrives,
   or the low one where the high element is inactive);
-* with one pipe, the low result of a slot whose high element is active, as a
-  low half alone, valid only in the cycle in which it is new in the result
-  register;
+* with one pipe, the low result of a slot whose high element is active and
+  follows it into the pipe, as a low half alone, valid only in the cycle in
+  which it is new in the result register;
 * every entry of the result write queue, valid while the entry is in the queue;
 * the lane input register, valid only in the cycle in which it holds a new load
   word.
@@ -466,6 +550,14 @@ active element or a load word with one half written holds the low half alone.
 The early low result holds the low half alone. Because every valid lasts only as long as the word
 is new or queued, a result left in a held register is never mistaken for
 current data.
+
+At most one source holds a slot that a stream looks up, and the lane ORs the
+matching sources' halves. Words of one slot from two arithmetic operations can be
+in flight together, but only after the younger operation has issued that slot,
+and no stream then looks the slot up. The younger operation's own streams have
+passed it, every older reader's streams had left their last slot before the
+younger operation's streams started, and a younger reader starts only after the
+younger writer is promoted, which waits for the older writer's last word.
 
 A stream finds every result either in a bypass source or, once its pending bit
 is clear, in the bank. Every result enters the result write queue in the cycle
@@ -487,9 +579,13 @@ that loses its write port stays in the queue and stays visible to the bypass.
 The lane raises ``hold_i`` on its pipes one edge early, once the queue will hold
 three or more entries after the coming edge, because a result already in the
 result register and one in the last stage may still arrive. No result is ever
-overwritten, and writes to one register stay in order. A result and a load word
-never target the same row in one cycle, since the dispatch rules never put two
-writers of one register in flight.
+overwritten, and writes to one register stay in order, also between two
+arithmetic operations, because the lane issues their slots in order and the
+queue is first in, first out. A word leaves the queue only at an edge after the
+one that set its operation's pending bits (see Pending bits), and the entries
+behind it wait. A result and a load word never target the same row in one cycle,
+since the dispatch rules never put a load in flight with another writer of its
+register.
 
 Load words
 ----------
@@ -502,18 +598,59 @@ S engine and routed B
 ---------------------
 
 The S engine works in order over the stores and routed-B operations of this
-lane, from a job queue of two entries. It walks slots 0 to ``nslots - 1`` of
-``vd`` (a store) or ``vb`` (a routed-B operation), under the same pending and
-bypass rules as the operand streams, and pushes each word into the S queue. The
-head of the S queue drives ``rd_data_o``.
+lane, from a job queue of two entries. Its S stream walks slots 0 to
+``nslots - 1`` of ``vd`` (a store) or ``vb`` (a routed-B operation), under the
+same pending and bypass rules as the operand streams, and fills one S queue
+entry per slot with both halves. The S queue head drives ``rd_data_o``, and
+``rd_valid_o`` is high while the head holds both halves.
 
 A routed-B operation goes to all four lanes, with ``nslots`` equal to
 ``ceil(vl / 8)``. The B stream then takes its words from the register path
-instead of a bank. ``xb_data_i`` is captured in the lane's own input register,
-which loads the B collector at the next edge, and ``xb_ready_o`` counts that
-captured word as taken room. A lane with no active element still makes the S
-reads that the crossbar needs, takes its ``xb`` words and writes nothing. It
-sets no pending bit.
+instead of a bank, whole words only. The B collector takes ``xb_data_i`` at the
+edge that ends the cycle in which the register path offers it, with no register
+between the port and the collector. The entry that B fills next loads
+``xb_data_i`` at every edge while B takes routed words, and ``xb_valid_i`` only
+sets that entry's present bits and moves its count, so that ``xb_valid_i``
+reaches no register enable or clock gate. ``xb_ready_o`` is a register, high
+when the B collector will have room after the coming edge. A lane with no active
+element still makes the S reads that the crossbar needs, takes its ``xb`` words
+and writes nothing. It sets no pending bit.
+
+Chained transfer. A word that completes in the result register in this cycle can
+cross to the other lanes' B collectors in the same cycle, the crossbar's
+counterpart of the direct bypass. The lane offers it on ``rd_*`` when, in this
+cycle,
+
+* the S stream stays on slot ``(v, p)`` and its entry for that slot is at the
+  head of the S queue, or the S queue is empty;
+* the result register holds the word of ``(v, p)``, new in this cycle, that
+  completes it (with one pipe, its second element or its only one);
+* the result word holds every half that the entry is missing.
+
+The lane decides this at the edge before, from the tag of the element in the
+last pipe stage (the one that will complete the word, with the pipes not held)
+and from the S stream's slot and entry, into the register ``chain_q`` (one bit
+for each half). In the next cycle ``rd_data_o`` takes each half that ``chain_q``
+marks from the result word and the other halves from the S queue head, and
+``rd_valid_o`` is high, so both come from registers through one multiplexer.
+The S stream takes the word from the result register as from any bypass source.
+If the register path takes it at that edge (``rd_ready_i``), the stream moves on
+and the word leaves no S queue entry. Otherwise it stays in the S queue and
+crosses later from the head. ``rd_ready_i`` pops the S queue as before. The
+chained transfer adds no logic between ``rd_ready_i`` and the S queue's
+registers and clock gates, since that path is the tightest of the register path
+(see Register path budget).
+
+Worked case (one element). Producer ``vmadd v24`` with ``vl`` 1 writes the low
+half of slot 0 in lane 0. The consumer ``vmadd v25`` with ``vl`` 1 and routed
+``vb`` = ``v24`` reads beat 0 of ``v24`` in all four lanes. Lanes 1 to 3 read
+their words from the banks at once. Lane 0 reads the high half (element 1, not
+written by the producer) from its bank and waits for the low half. In the cycle
+in which the producer's result is complete, lane 0 offers the word made of the
+result's low half and the entry's high half, the register path takes the beat,
+and every lane's B collector loads its word. The consumer's element 0 goes into
+the pipe one cycle later, 8 cycles after the producer's element (13 with the S
+queue register, the input register and whole-word S reads).
 
 Flags
 -----
@@ -624,32 +761,50 @@ until its last word is written and a store until its last beat is accepted.
    * - Rule
      - New operation
      - Waits while an in-flight operation
-   * - WAW
-     - VMADD, VADD, VMUL, VLOAD
-     - writes its ``vd``
-   * - WAR
-     - VMADD, VADD, VMUL, VLOAD
+   * - WAW, load
+     - VLOAD
+     - writes its ``vd`` (VMADD, VADD, VMUL or VLOAD)
+   * - WAW, after a load
+     - VMADD, VADD, VMUL
+     - is a VLOAD of its ``vd``
+   * - WAR, load
+     - VLOAD
      - is an arithmetic operation or a store that reads its ``vd``
+   * - WAR, after a store
+     - VMADD, VADD, VMUL
+     - is a store of its ``vd``
 
 An arithmetic operation reads ``va``, ``vb`` and ``vc`` (VMADD), ``va`` and
-``vc`` (VADD) or ``va`` and ``vb`` (VMUL). A store reads ``vd``.
+``vc`` (VADD) or ``va`` and ``vb`` (VMUL), routed or not. A store reads ``vd``.
+No rule holds one arithmetic operation for another. Stores wait for nothing.
 
 These rules keep every register's writes and reads in program order where the
 lanes alone would not. A load can write a register at any time, because its
-beats come when the cache sends them. A load to ``v1`` must therefore wait for an
-older VMADD that still reads ``v1``, and a VMADD that writes ``v1`` must wait for
-an older load to ``v1`` whose beats have not all come, or the late beats would
-replace its result. A store may be held by ``st_ready_i`` for any time, so no
-write of its register may pass it. An arithmetic operation also waits for every
-older arithmetic operation that reads its ``vd``, so an older reader never meets
-the pending bits of a younger writer of its register.
+beats come when the cache sends them. A load to ``v1`` must therefore wait for
+every older operation that still reads or writes ``v1``, and an arithmetic
+operation that writes ``v1`` must wait for an older load to ``v1`` whose beats
+have not all come, or the late beats would replace its result. A store may be
+held by ``st_ready_i`` for any time, so no write of its register may pass it.
 
-With WAW, these rules make an accumulate chain (one ``vd`` written op after op,
-as in ``vmadd v1 = v2 * v3 + v1``) wait for each operation to complete before
-the next dispatches. With one pipe an operation of the chain then dispatches
-every ``2 * ceil(vl / 8) + 16`` cycles, 32 cycles for 64 elements against 16 for
-independent operations. The fixed 16 cycles are the lane's operand start, the
-pipe, the bank write, the ``lx`` report and the top's completion.
+Two arithmetic operations on one register need no rule, since every lane keeps
+them in order:
+
+* a lane takes arithmetic operations in dispatch order, issues their slots in
+  order and writes their results through the result write queue, which is first
+  in, first out, so writes of one register land in program order;
+* a younger operation is promoted only after every stream has left the older
+  one's last slot, and its pending bits are set only then, so an older reader
+  never waits on a younger writer's bits and a younger writer never writes
+  before an older reader has read;
+* a younger writer is promoted only once the older writer has written its last
+  word of the register, and until then its own streams wait on the older
+  writer's bits, so it reads the older writer's results.
+
+An accumulate chain (one ``vd`` written op after op, as in
+``vmadd v1 = v2 * v3 + v1``) therefore dispatches one operation behind the other
+and chains through the bypass like a dependent operation. With one pipe a
+64-element chain issues an operation every 16 cycles, the rate of independent
+operations (see Pipeline and latencies).
 
 RAW is not checked at the top. A consumer dispatches right behind its producer,
 and the lanes' pending bits and bypass order its reads (chaining).
@@ -781,8 +936,8 @@ pattern, not only a permutation, is allowed, so a pattern can also broadcast.
   with ``lw_mask_i`` marking the active halves.
 * Register path. The four lanes' ``rd`` words for one slot are ``in`` (lane
   ``j`` supplies ``in[2j]`` and ``in[2j+1]``). ``out`` goes to the store port,
-  or on ``xb_*`` to every lane's routed-B input register in the same cycle,
-  unregistered from the S queue heads to those registers.
+  or on ``xb_*`` into every lane's B collector in the same cycle, unregistered
+  from the lanes' S queue heads and result registers to the collectors.
 
 The register path serves stores and routed-B operations in dispatch order, all
 beats of one operation before the next, one beat per cycle. A store beat takes
@@ -852,15 +1007,6 @@ active element goes into the pipe at ``t`` and writes the low half alone, which
 the bypass offers in ``t+7``, so it also reaches its dependent 8 cycles after
 the producer's operand.
 
-The chaining run measures this latency at the ports. It issues a producer and
-its consumer back to back, each with one slot in every lane that takes part,
-so that both take the same cycles from their operand registers to completion.
-The gap between the two completions is then the cycles from the producer's
-operand registers to the consumer's. The run prints the worst gap over operands
-A, B and C as ``FIGURE chained_operand_latency`` and the worst over routed B
-operands as ``FIGURE chained_routed_b_latency``, for lengths of 1, 2 and 8
-elements in both formats.
-
 With one pipe a 64-element operation issues its eight slots in 16 cycles, and a
 dependent operation chained right behind it needs slot 0 eight cycles after the
 bypass delivers it. With two pipes the slots issue in 8 cycles, and the
@@ -869,30 +1015,176 @@ chained operation loses no cycle, and a 64-element VMADD issues every
 ``16 / MADD_PIPES`` cycles, which gives ``4 * MADD_PIPES`` multiply-adds per
 cycle with loads streaming to other registers.
 
-A routed B operand of a chained operation leaves the producer through the
-consumer's S reads and comes back through the register path.
+A consumer one element longer than its producer
+------------------------------------------------
 
-.. list-table:: Chained routed B (cycle ``t`` as above)
+The producer's last slot in the lane holding its last element has the low
+element alone, and the consumer needs the high half as well, which is the
+register's old contents. With a pending bit for each half that half is never
+pending, and the consumer's stream reads it from the bank as soon as it reaches
+the slot. The case of one element (producer ``vl`` 1, consumer ``vl`` 2, lane 0
+only) is the tightest, since no other lane issues a full slot after it. Cycle
+``t`` is the cycle at whose end the producer's element goes into M1.
+
+.. list-table::
    :header-rows: 1
 
    * - Cycle
      - Step
+   * - before ``t+7``
+     - The consumer's entries of A (high half of ``(v24, 0)`` from the bank), B
+       and C are at the heads with their high halves. With one pipe the
+       consumer's high element goes into M1 in the first cycle after ``t``
+       in which the lane issues
    * - ``t+7``
-     - Result word complete. The consumer's S stream takes it from the bypass
-       into the S queue at the end
+     - Producer's word (low half alone) complete in the result register. The
+       bypass loads the low half into the consumer's entry at the end
    * - ``t+8``
-     - S queue head on ``rd_data_o``. The register path takes the beat when
-       every lane shows ``rd_valid_o`` and ``xb_ready_o``, and every lane's
-       routed-B input register captures its word at the end
-   * - ``t+9``
-     - Input register into the B collector at the end
-   * - ``t+10``
-     - Routed B operand at its collector head
+     - The consumer's low element goes into M1 at the end
 
-A routed B operand thus reaches its dependent 10 cycles after the pipe takes
-the producer slot's last element (11 after the low element with one pipe), two
-cycles more than a direct operand and two over the limit of 8 cycles. The S
-queue register and the lanes' routed-B input register each add one cycle.
+The consumer's last element goes in 8 cycles after the producer's. Where the
+producer has a full slot in another lane (``vl`` 3 and 7), that lane chains as
+for equal lengths, also in 8 cycles. With two pipes both elements go in at the
+end of ``t+8``.
+
+Accumulate chains
+-----------------
+
+A one-slot pair (a producer of ``v1`` and ``vmadd v1 = v2 * v3 + v1`` right
+behind it) chains like any dependent operand. The consumer dispatches in the
+next cycle, its stream C waits on the producer's bits of ``v1`` because the
+consumer is not yet promoted, and it takes the low half from the result register
+in ``t+6`` and the word in ``t+7`` (a lone element's word in ``t+7``). Its last element goes in at the end of
+``t+8``, 8 cycles after the producer's. The consumer is promoted at the edge
+that writes the producer's word (the end of ``t+8`` at the earliest) and sets
+its bits one edge later, well before its own word is complete in ``t+15``.
+
+A chain of 64-element accumulating VMADDs with one pipe runs as follows. Cycle
+``s`` is the cycle at whose end operation N's slot 0 low element goes into M1.
+Each step assumes that no load word takes the bank of a result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``s`` to ``s+15``
+     - N issues slot ``p`` at the end of ``s+2p`` (low) and ``s+2p+1`` (high)
+   * - ``s+2p+8``
+     - N's word of slot ``p`` complete. It is written at the end of ``s+2p+9``
+   * - about ``s+13``
+     - N's streams have left slot 7 and N+1's streams start. N+1's stream C waits
+       on N's bits of ``v1`` and reads slot ``p`` from the bank once N has
+       written it, or takes it from the bypass
+   * - ``s+16`` to ``s+31``
+     - N+1 issues its slots, one element per cycle
+   * - ``s+23``
+     - N's last word written at the end. N+1 is promoted at the same edge and
+       N+2 enters the next-op register
+   * - ``s+24``
+     - N+1's pending bits set at the end. N+1's slot 0 word is complete and is
+       written at the end of ``s+25``, the first edge after the set
+   * - about ``s+27``
+     - N+1's streams have left slot 7 and N+2's streams start
+   * - ``s+32``
+     - N+2 issues its slot 0
+
+An operation of the chain thus issues every 16 cycles, as independent
+operations do, and dispatches at that rate. N+2 starts 5 cycles before it needs
+to, so a result that waits up to 5 cycles for its bank behind load words costs
+nothing.
+
+With two pipes, which are not built, the next operation enters the next-op
+register only when the one ahead of it is promoted, 8 cycles after that one's
+predecessor issued its last slot, and its streams then need 4 cycles to reach
+the pipes. The chain then issues an operation after 8 and 11 cycles in turn,
+9.5 on average, against 8.
+
+Routed B
+--------
+
+A chained routed B operand crosses from the producer lanes' result registers to
+the consumer lanes' B collectors in one cycle (see S engine and routed B).
+Cycle ``t`` is the cycle at whose end the producer slot's last element goes
+into M1.
+
+.. list-table:: Chained routed B
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``t+6``
+     - With one pipe the low result is new in the result register, and each
+       producer lane's S stream takes it into its S queue entry at the end. The
+       high element is in the last pipe stage, and the lane sets ``chain_q``
+       for the high half at the end
+   * - ``t+7``
+     - Word complete. Each producer lane shows its entry with the result's high
+       half on ``rd_data_o`` and ``rd_valid_o`` high. The register path takes
+       the beat when every lane shows ``rd_valid_o`` and ``xb_ready_o``, and
+       every lane's B collector loads its word at the end
+   * - ``t+8``
+     - Routed B operand at its collector head. The consumer's first element
+       goes into M1 at the end
+   * - ``t+9``
+     - With one pipe, the consumer's second element goes into M1 at the end
+
+With one pipe the consumer's last element thus goes in 9 cycles after the
+producer's where the consumer's slot has two active elements in a lane, and 8
+cycles after it where it has one. With two pipes it takes 8 cycles. This removes
+the S queue register and the lanes' routed-B input register from the path, each
+of which added a cycle (11 and 13 cycles in the RTL of 0b200b1).
+
+With one pipe no path through the crossbar reaches 8 cycles for every pattern.
+A consumer lane can take two elements that were both high elements in the
+producer's lanes, and with one pipe those results complete together, 7 cycles
+after the producer's last element. The lane's one pipe then takes them in two
+consecutive cycles, and the second goes in 9 cycles after the producer's last
+element however early the crossbar delivers. Sending the low results a cycle
+ahead of their words would reach 8 only for consumer slots that take at most one
+such high element, so it is not planned.
+
+Figures of the chaining run
+---------------------------
+
+The chaining run measures each latency at the ports. It issues a producer and
+its consumer back to back, each with one slot in every lane that takes part,
+so that both take the same cycles from their operand registers to completion.
+The gap between the two completions is then the cycles from the producer's
+operand registers to the consumer's. Each figure is the worst over lengths of
+1, 2 and 8 elements in both formats, except that the longer consumer takes
+producers of 1, 3 and 7 elements, and the accumulate interval is the gap between
+completions in a chain of 64-element accumulating VMADDs. The specification's
+limit for each latency is 8 cycles, and for the accumulate interval
+``16 / MADD_PIPES`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIGURE``
+     - RTL of 0b200b1
+     - Planned, one pipe
+     - Planned, two pipes
+   * - ``chained_operand_latency`` (A, B, C)
+     - 8
+     - 8
+     - 8
+   * - ``chained_routed_b_latency``
+     - 13 (11 from a full slot)
+     - 9 (8 with one active element in the consumer's slot)
+     - 8
+   * - ``chained_longer_consumer_latency``
+     - 11
+     - 8
+     - 8
+   * - ``chained_accumulate_latency``
+     - not in the run
+     - 8
+     - 8
+   * - ``chained_accumulate_dispatch_interval``
+     - 32 by its dispatch rules, not in the run
+     - 16
+     - 11 (8 and 11 in turn)
 
 Loads
 -----
@@ -1113,10 +1405,112 @@ Timing margins
   10%) leaves about 900 ps for the bank multiplexer, the bypass select and the
   collector's setup. The macro has a typical view only, so this margin is an
   estimate.
-* On the register path ``rd_data_o`` leaves a lane register and crosses the top
-  crossbar into every lane's routed-B input register within one cycle. This is
-  the longest path between partitions and sets the lanes' port budgets on ``rd_*`` and
-  ``xb_*``.
+* The register path crosses both levels in one cycle, from a lane's S queue
+  head or result register through ``rd_*``, the top's crossbar and ``xb_*`` into
+  every lane's B collector. This is the longest path between partitions, and
+  the next section splits it.
+
+Register path budget
+--------------------
+
+The chained transfer removes the registers at both ends of the old register
+path, so the path runs from a register in the launching lane to the B collector
+in every lane. The budgets below count from each lane's mean clock arrival, as
+the lane constraints do, and share the 1,141 ps that the period leaves after
+35 ps of setup uncertainty. They are derived from the place-and-route of the
+RTL of 0b200b1 in the make signoff of run T34 (both levels), analysed at SS
+(0.63 V, 100 C) and FF, and from the floorplan: lanes 62.64 um wide in a row
+with 10 um channels, every lane pin on the lane's north edge, and the crossbar
+in four slices in the north strip, one above each lane. A word from lane 0 to
+lane 3 crosses about 220 um. The top's share also carries the difference
+between two lanes' mean clock arrivals, 17 ps between the lane clock pins in
+T34.
+
+.. list-table:: Measured on the routed databases (SS)
+   :header-rows: 1
+
+   * - Path
+     - Figure
+   * - Lane, S queue head to ``rd_data_o`` (budget 291 ps)
+     - 206 ps, of which 94 ps clock to output. The S queue head registers
+       stand 2 to 14 um below the pins
+   * - Lane, ``rd_valid_o`` (budget 291 ps)
+     - 174 ps
+   * - Top, ``rd_data_o`` pin to ``xb_data_i`` pin, gather and permutation
+     - 397 ps (lane 0 to lane 3) to 425 ps (worst, lane 0 to lane 0).
+       ``xb_data_i`` arrives 591 ps after the launching lane's mean clock
+       arrival, 289 ps inside its budget of 880 ps
+   * - Top, ``rd_valid_o`` pin through the take decision to ``rd_ready_i``
+     - 439 ps, arriving 112 ps before the lane needs it
+   * - Lane, ``xb_data_i`` to the routed-B input register
+     - 36 ps of pin and input buffer, and 135 ps of hold buffers that the early
+       budget of 0 ps asks for
+   * - Lane, routed-B input register to the B collector entry
+     - 293 ps: 83 ps clock to output, 210 ps of fill multiplexers and the wire
+       down to the collectors, then 22 ps of setup. The B collector entries
+       stand 43 to 65 um below the pins
+   * - Lane, ``rd_ready_i`` to the S queue's clock gate
+     - 14.5 ps of slack, the least of the register path
+   * - Lane, result register (high half) and assembly register
+     - 22 to 65 um and 10 to 42 um below the pins
+   * - FF, top crossbar and lane output
+     - at least 63 ps through the crossbar, and ``rd_data_o`` at least 258 ps
+       after the lane's clock pin
+
+The new lane output adds two multiplexers to the old path: the one pipe's choice
+between the assembly register and the result register for the low half, and the
+chained multiplexer between the result word and the S queue head, whose select
+comes from ``chain_q``. We estimate it as 94 ps of clock to output, 35 ps for each
+multiplexer, about 60 ps for a buffer and up to 65 um of wire from the result
+register, and 31 ps of output buffer, which is 255 ps, and up to 300 ps where the
+wire runs worse. The new lane input is the old input register's fill path
+without the register: 36 ps of input buffer, 210 ps to the entry and 22 ps of
+setup, 268 ps before any hold buffer. The raised early budget and the fill
+multiplexers delay the earliest data, so few hold buffers should remain on it.
+The top keeps the crossbar of today, 425 ps.
+
+.. list-table:: Planned split (SS, from the lanes' mean clock arrival)
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Estimate or measure
+     - Lane constraint
+   * - Lane output, ``rd_data_o``
+     - 330 ps
+     - 255 to 300 ps
+     - output delay 811 ps (from 850)
+   * - Top, ``rd_data_o`` to ``xb_data_i``
+     - 480 ps
+     - 425 ps measured
+     - 
+   * - Lane input, ``xb_data_i`` into the B collector
+     - 331 ps
+     - 268 ps
+     - input delay 810 ps (from 880), early 50 ps (from 0)
+   * - Total
+     - 1,141 ps
+     - 948 to 993 ps
+     -
+
+``rd_valid_o``, ``xb_ready_o``, ``rd_ready_i`` and ``xb_valid_i`` keep their
+budgets (output 850 ps, input 700 ps). ``rd_valid_o`` gains one OR of two
+registers. The early budget of ``xb_data_i`` rises to 50 ps, as for ``lw_*``,
+since the crossbar alone gives at least 63 ps at FF. Every part keeps at least
+30 ps of margin, so we expect the path to close at 850 MHz. The estimates of the
+multiplexers are not measured and must be judged at the lane's placement
+before routing.
+
+The path adds the register ``chain_q`` (two bits) and the multiplexers on
+``rd_data_o`` in each lane, and removes the routed-B input register (64 bits)
+and its valid. It adds no port. If the lane output misses at placement, the
+second attempt places a copy of the result word (64 bits) beside the ``rd_*``
+pins, loaded at the edge that sets ``chain_q``, so that ``rd_data_o`` leaves a
+register through one multiplexer as the S queue head does (about 240 ps). If the
+top misses, the third attempt places each lane's part of the permutation (the
+64 output bits that go to that lane) in the strip right above its ``xb_data_i``
+pins and each lane's gather above its ``rd_data_o`` pins, so that every word
+crosses the strip once.
 
 Floorplan
 =========
@@ -1170,6 +1564,12 @@ and hold buffers then add 10 to 15 points (the macro inputs alone need about
 five hold buffers each), and the first placement must show that the lane still
 routes on M1 to M6.
 
+The rules for the operand latencies add 193 flops to a lane: 256 pending bits
+for the second half of every slot and the two of ``chain_q``, less the 64 bits of
+the routed-B input register and its valid. At about 0.3 um\ :sup:`2` a flop that
+is about 60 um\ :sup:`2`, under one point of the lane's outline. Their logic is
+judged at the lane's synthesis.
+
 The banks stand two on each side edge, flush with it so that no short rows are
 left, with their pins facing the collectors in the middle. The pipes fill the
 south half, since operands flow south from the banks and results return north.
@@ -1179,8 +1579,17 @@ never turned by 90 degrees. Banks on a lane's west edge are mirrored (MY) so
 their pins face east. Banks on its east edge stand in R0. Each buffer macro
 stands in the strip with its pins facing the crossbar slice beside it.
 
-The top's own logic, planned at about 14,000 cells, synthesizes to about
-18,900 cells (2,400 um\ :sup:`2`). With its four macros (936 um\ :sup:`2`) it
+The top's own logic is planned at about 18,000 logic cells. Its two crossbars
+(``vfu_permute``, one for loads and one for the register path) each map eight
+32-bit outputs from eight inputs under a 3-bit select per output, which is 256
+one-bit eight-to-one multiplexers, 512 for the two. The kit's libraries have no
+multiplexer cell, and a crossbar synthesized alone with them takes 2,888 cells
+(11 AND-OR cells for each bit and 72 inverters for the selects, 294 um\ :sup:`2`
+in LVT), so the two take about 5,800 cells. The rest of the top's logic
+(sequencer, load return control, register path control, store port, AXI4-Lite
+slave, configuration and BIST control) takes the other 12,100. The RTL of
+0b200b1 synthesizes to 17,901 logic cells, 19,832 with buffers and ties (about
+2,500 um\ :sup:`2`). With its four macros (936 um\ :sup:`2`) it
 sits in the strip and the column, which together cover about
 12,800 um\ :sup:`2`. At about 26% the top is sparse on purpose, since the
 crossbars fan 256 bits into every lane.
@@ -1235,12 +1644,12 @@ or below 28%. Power, IR drop and timing are judged at SS, 0.63 V and 100 C.
      - Unit
    * - Standard cells (estimate)
      - 24,000
-     - 14,000
-     - 110,000
+     - 18,000
+     - 114,000
    * - Logic cells at first synthesis, without buffers and ties
      - 23,486
-     - about 17,000
-     - about 111,000
+     - 17,901
+     - about 112,000
    * - Macros
      - 4
      - 4
@@ -1265,43 +1674,25 @@ or below 28%. Power, IR drop and timing are judged at SS, 0.63 V and 100 C.
 Known misses and weaknesses
 ===========================
 
-* A routed B operand misses the chained operand latency limit of 8 cycles.
-  The chaining run measures 11 cycles for a slot with both elements and 13 for
-  a slot with one active element. Direct operands A, B and C meet it at 8 where
-  producer and consumer have the same length.
-* A consumer that is longer than its producer waits longer where the
-  producer's slot in a lane has only its low element active and the consumer
-  needs both halves. The low half arrives in 8 cycles, but the high half (the
-  register's old contents) waits for the bank write, the pending bit and a bank
-  read, because pending bits cover whole slots. The chaining run measures
-  this with producers of 1, 3 and 7 elements and consumers one element longer
-  (``FIGURE chained_longer_consumer_latency``). With one pipe the consumer
-  completes 10 cycles after the producer (11 after a producer of one
-  element), and with two pipes, which are not built, 11. The RTL of aa62d86,
-  which had no bypass of a low half, gives 11 and 12 in the same run. A
-  pending bit for each half would remove the wait.
-* A chained routed B operand reaches its consumer 10 cycles after the pipe
-  takes the producer slot's last element (11 after the low element with one
-  pipe). The S queue register and the lanes' routed-B input register each add
-  a cycle. Removing them makes the path from the result register through
-  ``rd_*``, the register path and ``xb_*`` combinational across both levels,
-  with the register path's handshake decided in the same cycle.
-* The S stream takes whole words only, since the register path may move the
-  high element of a slot to any place. A slot with one active element writes
-  the low half alone, so its routed reader waits for the bank write, the
-  pending bit and a bank read, two cycles more than from a full word.
-* With ``MADD_PIPES`` set to 2, which is not built, the workload run measures
-  7.97 multiply-adds per cycle against 8 and fails that check. The other runs
-  tried with two pipes (arithmetic, conflicts, chaining, scalar) pass.
+* A chained routed B operand misses the chained operand latency limit of 8
+  cycles by one with one pipe. The chained transfer of the register path gives
+  9 cycles where the consumer's slot has two active elements in a lane and 8
+  where it has one (see Pipeline and latencies). No path through the crossbar
+  does better with one pipe. The RTL of 0b200b1 gives 11 cycles from a full
+  slot and 13 from a slot with one active element.
+* The chained transfer is a path across both levels in one cycle. Its split is
+  estimated at 948 to 993 ps against 1,141 ps, and the lane output's two
+  multiplexers and the lane input's fill path without a register are
+  estimates until the lane is placed (see Register path budget).
+* With ``MADD_PIPES`` set to 2, which is not built, an accumulate chain issues
+  an operation after 8 and 11 cycles in turn against 8, because an operation
+  enters the next-op register only when the one ahead of it is promoted.
+* With ``MADD_PIPES`` set to 2, the workload run measures 7.97 multiply-adds per
+  cycle against 8 and fails that check. The other runs tried with two pipes
+  (arithmetic, conflicts, chaining, scalar) pass.
 * A routed-B operation issues its slots at about 81% of the rate of a direct
   one, because the S reads that feed it lose bank arbitration to streams A and
   C.
-* The top's own logic synthesizes to about 17,000 logic cells, 18,900 with
-  buffers and ties, against the plan's 14,000. The two 8 x 8 permutations of
-  the crossbars are 256 eight-to-one multiplexers each, about 2,700 cells
-  apiece.
-* An accumulate chain waits for each operation to complete before the next one
-  dispatches, 32 cycles per 64-element operation with one pipe against 16.
 * ``ld_ready_o`` also falls for a cycle after a beat is taken that will go
   straight while the beat after it is buffered. On beats returned in random
   order this costs load-port throughput, about 11% more cycles than without
@@ -1320,3 +1711,30 @@ Murphi (``model/load_return.m`` and ``model/sequencer.m``) at the smallest size
 at which requests collide. The self-checking top-level testbench is written from
 this specification and the interface notes, against the reference model, and
 its runs are listed with the faults they cover in the design review notes.
+
+The sequencer model holds the issue queue head, the in-flight table with the
+dispatch rules, and one lane with its op queue, next-op register, promotion,
+pending bits, streams A and C, the S engine with stores and routed operands, a
+pipe, the result register, the result write queue and the lane input register.
+Every operand, store read and routed read is checked against the version of its
+slot that program order gives, and every bank write against the order of the
+writes. The model also checks that no read meets a write of its row, that at
+most one bypass source holds a slot that a stream looks up, that no result is
+written before its operation's pending bits are set, that a load is the only
+writer of its register in flight, and that no state stalls with work left. Runs
+with each of the lane's rules for two arithmetic writers taken out stop on the
+fault that the rule prevents. The model leaves out:
+
+* the halves of a word: pending bits, takes and bank reads per half, and the
+  order of the two elements in one pipe;
+* operand B, which behaves as C, and the other lanes. A routed operand reads
+  its C through the S engine and reaches collector C through one staging
+  register, not through the chained transfer;
+* more than two slots an operation, three registers, three operations in flight
+  (four with one register) and two entries in the collectors and the S queue;
+* the pipe's depth (one stage stands for M1 to M6), the second write of the
+  result write queue in one cycle and the pipe hold's early edge;
+* the order of a load's beats, which reach the lane input register in order
+  with any gaps, and both resets;
+* progress beyond stalls. A state from which every step returns to itself is
+  found, but a cycle of states that makes no progress is not.

@@ -121,17 +121,54 @@ run sequencer_ops3_regs2_queue2 sequencer.m pass \
   -e '/^cover "result held/d' -e '/^cover "write queue head refused/d' -e "$old_lane"
 
 # LANE AS BUILT
+# The dispatch rules of the RTL as it stands keep two arith ops on one register apart.
+as_built=(-e 's/^  OWN_PENDING: .*/  OWN_PENDING: 4;/' -e 's/^  ARITH_ORDER: .*/  ARITH_ORDER: false;/'
+  -e '/^-- CASES OF ARITHMETIC ORDER/,/^-- CASES OF ROUTED B/{/^-- CASES OF ROUTED B/!d;}'
+  -e '/^cover "routed S read of its own destination/,$d')
 run sequencer_built_ops3_regs2_routed sequencer.m pass \
-  -e 's/^  OWN_PENDING: .*/  OWN_PENDING: 4;/' -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  "${as_built[@]}" -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
   -e 's/^  MIN_SLOTS: .*/  MIN_SLOTS: 2;/'
 run sequencer_built_ops3_regs2 sequencer.m pass \
-  -e 's/^  OWN_PENDING: .*/  OWN_PENDING: 4;/' -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  "${as_built[@]}" -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
   -e 's/^  ROUTED: .*/  ROUTED: false;/' -e '/^cover "A stream on the next op/,/^$/d' -e "$no_routed"
 run sequencer_built_ops2_regs3 sequencer.m pass \
-  -e 's/^  OWN_PENDING: .*/  OWN_PENDING: 4;/' -e 's/^  OPS: .*/  OPS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  "${as_built[@]}" -e 's/^  OPS: .*/  OPS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
   -e 's/^  ROUTED: .*/  ROUTED: false;/' -e "$no_routed"
 run sequencer_built_store_passes_next_op sequencer.m "fail:store read has the wrong version" \
-  -e 's/^  OWN_PENDING: .*/  OWN_PENDING: 4;/' -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  "${as_built[@]}" -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  -e 's/^  STORE_WAITS: .*/  STORE_WAITS: false;/'
+
+# ARITHMETIC ORDERED BY THE LANES
+# Two arith ops on one register dispatch back to back. Loads and stores keep their dispatch rules.
+ordered=(-e 's/^  OWN_PENDING: .*/  OWN_PENDING: 4;/')
+no_store_behind_two='/^cover "store waits in the lane behind two arith/,/^$/d'
+run sequencer_ordered_ops3_regs2 sequencer.m pass \
+  "${ordered[@]}" -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  -e 's/^  ROUTED: .*/  ROUTED: false;/' -e 's/^  MIN_SLOTS: .*/  MIN_SLOTS: 2;/' \
+  -e '/^cover "A stream on the next op/,/^$/d' -e "$no_routed"
+run sequencer_ordered_ops2_regs3 sequencer.m pass \
+  "${ordered[@]}" -e 's/^  OPS: .*/  OPS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  -e 's/^  ROUTED: .*/  ROUTED: false;/' -e "$no_store_behind_two" -e "$no_routed"
+run sequencer_ordered_ops2_regs3_routed sequencer.m pass \
+  "${ordered[@]}" -e 's/^  OPS: .*/  OPS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  -e 's/^  MIN_SLOTS: .*/  MIN_SLOTS: 2;/' -e "$no_store_behind_two" \
+  -e '/^cover "store and routed op in the S job queue/,/^$/d'
+# One register: every op writes or reads v0, so accumulate chains of up to four ops meet loads and stores.
+run sequencer_ordered_ops4_regs1_routed sequencer.m pass \
+  "${ordered[@]}" -e 's/^  REGS: .*/  REGS: 1;/' -e 's/^  OPS: .*/  OPS: 4;/' -e 's/^  VERSIONS: .*/  VERSIONS: 5;/' \
+  -e '/^cover "operand offered by the lane input register"/,/^$/d' -e '/^cover "result held in the result register"/d' \
+  -e '/^cover "write queue head refused/d' -e '/^cover "store and routed op in the S job queue/,/^$/d'
+run sequencer_ordered_own_register_exempt sequencer.m "fail:read has the wrong version" \
+  "${ordered[@]}" -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  -e 's/^  OWN_AFTER_PROMOTE: .*/  OWN_AFTER_PROMOTE: false;/'
+run sequencer_ordered_promotion_without_wait sequencer.m "fail:read has the wrong version" \
+  "${ordered[@]}" -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  -e 's/^  PROMOTE_WAITS: .*/  PROMOTE_WAITS: false;/'
+run sequencer_ordered_write_before_bits sequencer.m "fail:result written before its op's pending bits are set" \
+  "${ordered[@]}" -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
+  -e 's/^  ROUTED: .*/  ROUTED: false;/' -e 's/^  WRITE_WAITS: .*/  WRITE_WAITS: false;/' -e "$no_routed"
+run sequencer_ordered_store_passes_next_op sequencer.m "fail:store read has the wrong version" \
+  "${ordered[@]}" -e 's/^  REGS: .*/  REGS: 2;/' -e 's/^  WRITE_DEPTH: .*/  WRITE_DEPTH: 1;/' \
   -e 's/^  STORE_WAITS: .*/  STORE_WAITS: false;/'
 
 if [ "$failures" -ne 0 ]; then

@@ -14,6 +14,11 @@ const
   LANE_DEPTH: 2;                        -- with 4, lane op queue and S job queue
   ISSUE_DEPTH: 2;                       -- with 4, ops between next-op register and last pipe issue
   STORE_WAITS: true;                    -- with 4, a store leaves the lane queue only with the next-op register empty
+  ARITH_ORDER: true;                    -- with 4, no WAW or WAR between two arith ops at dispatch, the lane orders them
+  PROMOTE_WAITS: true;                  -- with ARITH_ORDER, an op is promoted only once no older arith op of the lane
+                                        -- still has to write its vd
+  OWN_AFTER_PROMOTE: true;              -- with ARITH_ORDER, a stream waits on its own op's vd until the op is promoted
+  WRITE_WAITS: true;                    -- with ARITH_ORDER, a result leaves the write queue only once its op's bits are set
   BUILT: OWN_PENDING = 4;
 
 type
@@ -277,6 +282,45 @@ begin
   return -1;
 end;
 
+function InLaneQueue(id: id_t): boolean;
+begin
+  return exists k: lane_t do lane_queue[k].valid & lane_queue[k].id = id end;
+end;
+
+function Promoted(id: id_t): boolean;
+begin
+  return !InLaneQueue(id) & !(next_op.valid & next_op.id = id);
+end;
+
+-- bits of the op promoted at the last edge are set at the coming one
+function BitsSet(id: id_t): boolean;
+begin
+  return Promoted(id) & !(promoted.valid & promoted.id = id);
+end;
+
+-- an arith op that entered the lane ahead of this one and still has to write the same register
+function OlderWriter(id: id_t): boolean;
+begin
+  return exists i: id_t do
+    i != id & table[i].valid & table[i].kind = ARITH & table[i].vd = table[id].vd
+    & !InLaneQueue(i) & !(next_op.valid & next_op.id = i)
+  end;
+end;
+
+-- A stream may read its own op's destination with the bits set once they can only be the op's own.
+function OwnExempt(id: id_t): boolean;
+begin
+  return !ARITH_ORDER | !OWN_AFTER_PROMOTE | Promoted(id);
+end;
+
+function TwoArithWriters(v: reg_t): boolean;
+begin
+  return exists i: id_t do exists j: id_t do
+    i != j & table[i].valid & table[j].valid & table[i].kind = ARITH & table[j].kind = ARITH
+    & table[i].vd = v & table[j].vd = v
+  end end;
+end;
+
 -- BYPASS
 
 function Holds(w: word_r; v: reg_t; p: slot_t): boolean;
@@ -286,19 +330,28 @@ end;
 
 -- version a bypass source offers for (v,p) this cycle, -1 if none
 function Bypass(v: reg_t; p: slot_t): found_t;
+var
+  found: found_t;
+  matches: 0..DEPTH+2;
 begin
+  found := -1;
+  matches := 0;
   if result_new & Holds(result, v, p) then
-    return table[result.id].version[p];
+    found := table[result.id].version[p];
+    matches := matches + 1;
   end;
   for k: queue_t do
     if Holds(write_queue[k], v, p) then
-      return table[write_queue[k].id].version[p];
+      found := table[write_queue[k].id].version[p];
+      matches := matches + 1;
     end;
   end;
   if Holds(input, v, p) then
-    return table[input.id].version[p];
+    found := table[input.id].version[p];
+    matches := matches + 1;
   end;
-  return -1;
+  assert matches <= 1 "two bypass sources hold one slot";
+  return found;
 end;
 
 function Blocked(id: id_t; v: reg_t; p: slot_t; is_arith: boolean): boolean;
@@ -341,14 +394,17 @@ begin
   end;
 
   -- WAW
-  if Writes(head.kind) & Writer(head.vd) >= 0 then
-    return false;
+  for i: id_t do
+    if table[i].valid & Writes(head.kind) & Writes(table[i].kind) & table[i].vd = head.vd
+     & !(BUILT & ARITH_ORDER & head.kind = ARITH & table[i].kind = ARITH) then
+      return false;
+    end;
   end;
 
   -- WAR
   for i: id_t do
     if table[i].valid then
-      if (head.kind = LOAD | (BUILT & head.kind = ARITH)) & table[i].kind = ARITH
+      if (head.kind = LOAD | (BUILT & !ARITH_ORDER & head.kind = ARITH)) & table[i].kind = ARITH
        & (table[i].va = head.vd | table[i].vc = head.vd) then
         return false;
       end;
@@ -499,7 +555,8 @@ begin
   if write_queue[0].valid then
     v := table[write_queue[0].id].vd;
     p := write_queue[0].slot;
-    if write_reg[BankOf(v, p)] = -1 then
+    if write_reg[BankOf(v, p)] = -1
+     & (!BUILT | !ARITH_ORDER | !WRITE_WAITS | BitsSet(write_queue[0].id)) then
       queue_writes := true;
       write_reg[BankOf(v, p)] := v;
       write_slot[BankOf(v, p)] := p;
@@ -524,7 +581,7 @@ begin
       if b >= 0 then
         assert b = table[id].expect_a[p] "operand A bypass has the wrong version";
         take_a := Word(id, p);
-      elsif !pending[v][p] | v = table[id].vd then
+      elsif !pending[v][p] | (v = table[id].vd & OwnExempt(id)) then
         busy[BankOf(v, p)] := true;
         a_read := true;
         a_reg := v;
@@ -541,7 +598,7 @@ begin
         if b >= 0 then
           assert b = table[id].expect_c[p] "operand C bypass has the wrong version";
           take_c := Word(id, p);
-        elsif !pending[v][p] | v = table[id].vd then
+        elsif !pending[v][p] | (v = table[id].vd & OwnExempt(id)) then
           if a_read & a_reg = v & a_slot = p then
             new_read_c := Word(id, p);
           elsif !busy[BankOf(v, p)] then
@@ -607,7 +664,7 @@ begin
         assert table[id].kind != STORE | b = SExpect(id, p) "store bypass has the wrong version";
         assert table[id].kind = STORE | b = SExpect(id, p) "routed bypass has the wrong version";
         take_s := Word(id, p);
-      elsif !pending[v][p] | SSelf(id) then
+      elsif !pending[v][p] | (SSelf(id) & OwnExempt(id)) then
         if (a_read & a_reg = v & a_slot = p) | (c_read & c_reg = v & c_slot = p) then
           new_read_s := Word(id, p);
         elsif !busy[BankOf(v, p)] then
@@ -695,6 +752,7 @@ begin
   if queue_writes then
     w := write_queue[0];
     v := table[w.id].vd;
+    assert !BUILT | BitsSet(w.id) "result written before its op's pending bits are set";
     assert table[w.id].version[w.slot] = Next(bank[v][w.slot]) "result written out of program order";
     bank[v][w.slot] := table[w.id].version[w.slot];
     pending[v][w.slot] := false;
@@ -809,7 +867,8 @@ begin
       stream_c.walk := 0;
       started_c := true;
     end;
-    promote := next_op.valid & started_a & started_c;
+    promote := next_op.valid & started_a & started_c
+               & (!ARITH_ORDER | !PROMOTE_WAITS | !OlderWriter(next_op.id));
 
     -- pending bits of the op promoted one edge before
     if promoted.valid then
@@ -1001,10 +1060,11 @@ end;
 
 -- PROPERTIES
 
-invariant "one in-flight writer per register"
+invariant "a load is the only in-flight writer of its register"
   forall i: id_t do forall j: id_t do
     (i != j & table[i].valid & table[j].valid
-     & Writes(table[i].kind) & Writes(table[j].kind)) -> table[i].vd != table[j].vd
+     & Writes(table[i].kind) & Writes(table[j].kind) & table[i].vd = table[j].vd)
+    -> (BUILT & ARITH_ORDER & table[i].kind = ARITH & table[j].kind = ARITH)
   end end;
 
 -- CASES THE RUN MUST REACH
@@ -1095,11 +1155,39 @@ cover "store reads a register whose arith writer has set its bits"
   StoreOp() >= 0 & Writer(table[StoreOp()].vd) >= 0 & table[Writer(table[StoreOp()].vd)].kind = ARITH
   & pending[table[StoreOp()].vd][stream_s.walk];
 
-cover "arith waits for an older arith that reads its register"
+cover "arith at the head while an older arith reads its register"
   head.valid & head.kind = ARITH
   & exists i: id_t do
       table[i].valid & table[i].kind = ARITH & (table[i].va = head.vd | table[i].vc = head.vd)
     end;
+
+-- CASES OF ARITHMETIC ORDER
+
+cover "two arith writers of one register in flight"
+  exists v: reg_t do TwoArithWriters(v) end;
+
+cover "accumulating op reads its destination while an older arith still writes it"
+  (stream_a.valid & table[stream_a.id].va = table[stream_a.id].vd & OlderWriter(stream_a.id))
+  | (stream_c.valid & !table[stream_c.id].routed & table[stream_c.id].vc = table[stream_c.id].vd
+     & OlderWriter(stream_c.id));
+
+cover "accumulating op takes its destination from the bypass"
+  stream_c.valid & !table[stream_c.id].routed & table[stream_c.id].vc = table[stream_c.id].vd
+  & OlderWriter(stream_c.id) & Bypass(table[stream_c.id].vc, stream_c.walk) >= 0;
+
+cover "promotion held by an older arith that still writes the register"
+  next_op.valid & started_a & started_c & OlderWriter(next_op.id);
+
+cover "result held in the write queue until its op's bits are set"
+  write_queue[0].valid & !BitsSet(write_queue[0].id);
+
+cover "load waits for two arith writers of its register"
+  head.valid & head.kind = LOAD & TwoArithWriters(head.vd);
+
+cover "store waits in the lane behind two arith writers of its register"
+  exists k: lane_t do
+    lane_queue[k].valid & table[lane_queue[k].id].kind = STORE & TwoArithWriters(table[lane_queue[k].id].vd)
+  end;
 
 -- CASES OF ROUTED B
 
@@ -1113,3 +1201,6 @@ cover "routed word staged for collector C"
 cover "store and routed op in the S job queue together"
   s_jobs[0].valid & s_jobs[1].valid
   & table[s_jobs[0].id].kind != table[s_jobs[1].id].kind;
+
+cover "routed S read of its own destination while an older arith still writes it"
+  stream_s.valid & table[stream_s.id].kind = ARITH & SSelf(stream_s.id) & OlderWriter(stream_s.id);
