@@ -325,3 +325,104 @@ wrong operand, a deadlock or a lost collector entry in the lane as built.
      - The specification's streams and bypass sections were corrected.
      - none (text)
 
+
+Review of the operand latency rules
+===================================
+
+The rules for the operand latencies (a pending bit for each half, arithmetic on
+one register ordered by the lanes, and the chained routed B) were taken through
+chaining, accumulate, stall and routed cases cycle by cycle, by reasoning on the
+specification only, since the RTL for them is not yet written. Resets in either
+domain, loads to a register being read and bank conflicts gave no fault beyond
+the ones below. Cycle ``t`` is the cycle at whose end the first producer's last
+element goes into M1, as in the specification's latency tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - L1
+     - One pipe. ``vmadd v24 = v1 * v2 + v3`` (``vl`` 7), then ``vmadd v25 =
+       v24 * v5 + v6`` (``vl`` 8), then ``vmadd v26 = v25 * v7 + v8`` (``vl``
+       8). In lane 3 the second operation issues element 7 first (end of
+       ``t+1``) and element 6 last (end of ``t+8``). The bypass text made the
+       result word of ``(v25, 0)`` valid in the cycle in which the high result
+       arrives, ``t+8``, which is the cycle in which the third operation's
+       stream A first looks up ``(v25, 0)``. It takes a word whose low half is
+       the assembly register's stale contents, so element 6 of ``v26`` is
+       wrong. The register path budget also gave the assembly register a
+       multiplexer on the low half only.
+     - high
+     - The result word is valid in the cycle in which the second result of the
+       slot arrives, and either half comes from the assembly register when its
+       element went first. Both are now in the specification (Bypass, Register
+       path budget).
+     - To be written in the chaining run: the three operations above with both
+       formats, each result checked against the reference model at its bank
+       write, and the same pair followed by ``vmadd v27 = v9 * v25 + v10`` with
+       routed ``vb`` (pattern 0, ``vl`` 8).
+   * - L2
+     - Chained transfer with an S queue that is not as ``chain_q`` predicts.
+       (a) Two pipes: ``vmadd v24 = v1 * v2 + v3`` (``vl`` 16), then ``vmadd
+       v25 = v4 * v24 + v5`` with routed ``vb`` (pattern 0, ``vl`` 16). Slot 0
+       chains in ``t+7`` with every S queue empty. The text said that
+       ``rd_ready_i`` pops the S queue as before, which on an empty queue is
+       either ignored or an underflow. Ignored, the stream's take leaves slot
+       0's word in the queue and it crosses again as beat 1 in ``t+8``, so
+       elements 8 to 15 of ``v25`` are wrong. (b) One pipe:
+       ``vload v26`` with its beat 0 held by the cache, ``vmadd v24 = v1 * v2 +
+       v3`` (``vl`` 64), ``vmadd v25 = v26 * v24 + v5`` with routed ``vb``
+       (``vl`` 64). The B collectors fill with beats 0 to 2, the chain of slot
+       3 is refused and its word waits complete at the head while slot 4's low
+       result is taken. A ``chain_q`` for slot 4 that assumes the head leaves
+       sends slot 3's low half with slot 4's high half as beat 3 in the cycle
+       after the last refusal, once beat 0 of the load lets the consumer pop.
+     - medium
+     - With the queue empty, the take of the chained word and the pop cancel.
+       ``chain_q`` takes ``rd_ready_i`` of the deciding cycle at its input, a
+       path that ends at no S queue register or clock gate and is timed at the
+       lane's placement. If it misses, ``chain_q`` is set only where the
+       conditions hold whether or not the head leaves, at one cycle on the
+       beats that follow. Now in the specification (S engine and routed B).
+     - To be written in the chaining run: case (a) with ``MADD_PIPES`` 2, and
+       case (b) with the release of the load's beat 0 swept over 20 cycles
+       after the consumer's dispatch, in both formats, every routed word and
+       result checked against the reference model.
+   * - L3
+     - ``vmadd v1 = v2 * v3 + v4`` with routed ``vb`` (pattern 0, ``vl`` 1),
+       then ``vmadd v1 = v5 * v6 + v7`` (``vl`` 8). Lane 1 holds no active
+       element of the first operation, which sets no pending bit there and
+       passes one word with an empty mask. The text held that word in the queue
+       until an edge after its operation's set, and counted it for the
+       promotion of the second until it was written. Read as a bank write, it
+       is never written, and the second operation is never promoted in lane 1,
+       so neither completes.
+     - medium
+     - A word with an empty mask counts until it leaves the result write queue,
+       and an operation without active elements has its set edge one edge
+       after its promotion. Now in the specification (Arith engine, Pending
+       bits).
+     - To be written in the chaining run: the two operations above, then a
+       third ``vmadd v1 = v8 * v9 + v1`` (``vl`` 8), each to complete within
+       the run's time-out and be checked against the reference model.
+   * - L4
+     - Register path budget. The measured S queue head path spends 112 ps
+       from its register to ``rd_data_o`` over at most 14 um (206 ps with
+       94 ps of clock to output), and the specification's own second attempt
+       counts 240 ps for a register beside the pins and one multiplexer. The
+       estimate of 255 to 300 ps for two multiplexers and up to 65 um from the
+       result register counted 31 ps for the same stretch. Counted as
+       measured, the lane output takes 276 ps and about 320 ps with the longer
+       wire, 10 ps inside its 330 ps budget, not the 30 ps margin claimed.
+     - medium
+     - The split keeps its budgets, since the total is 969 to 1,013 ps against
+       1,141 ps. The estimate, the margins and the known weakness are
+       corrected in the specification, and the lane output is named as the
+       part at risk. Only placement can settle it, so there is no further fix.
+     - The port timing script on the lane's first placement, path from the
+       result and assembly registers to ``rd_data_o`` at SS (not yet run).

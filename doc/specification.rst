@@ -393,8 +393,9 @@ at which both of these hold:
 * no older arithmetic operation of this lane has a result word of the same
   ``vd`` left to write. Such a word is in the issue queue (an older operation
   with slots left to issue), in a pipe stage, in the assembly register, in the
-  result register or in the result write queue. A word written at this edge
-  no longer counts.
+  result register or in the result write queue. A word that leaves the
+  result write queue at this edge no longer counts. A word with an empty mask
+  writes no bank, and it counts until it leaves the queue.
 
 The next operation enters the next-op register at the promoting edge. The
 second condition is new with the dispatch rules that let two arithmetic
@@ -429,7 +430,8 @@ therefore enough, and a set bit always stands for the youngest writer that has
 set bits.
 
 A result word is written only at an edge after the one that set its
-operation's bits. Without this rule the first word of an operation promoted
+operation's bits. For an operation with no active element in the lane, which
+sets no bit, that edge is still the one after its promotion. Without this rule the first word of an operation promoted
 late could reach its bank before its bits are set, and the set would then leave
 a bit that no write clears. The word waits at the head of the result write
 queue, at most two edges after the older operation's last word of the
@@ -535,8 +537,9 @@ Bypass
 The bypass sources are:
 
 * the result word, valid only in the cycle in which it is complete in the
-  result register (with one pipe, the cycle in which the high result arrives,
-  or the low one where the high element is inactive);
+  result register (with one pipe, the cycle in which the second result of the
+  slot arrives, or its only one where the high element is inactive). Either
+  half comes from the assembly register when its element went first;
 * with one pipe, the low result of a slot whose high element is active and
   follows it into the pipe, as a low half alone, valid only in the cycle in
   which it is new in the result register;
@@ -636,10 +639,25 @@ marks from the result word and the other halves from the S queue head, and
 The S stream takes the word from the result register as from any bypass source.
 If the register path takes it at that edge (``rd_ready_i``), the stream moves on
 and the word leaves no S queue entry. Otherwise it stays in the S queue and
-crosses later from the head. ``rd_ready_i`` pops the S queue as before. The
+crosses later from the head. ``rd_ready_i`` pops the S queue as before. Where
+the S queue is empty, the stream's take of the chained word and that pop
+cancel, so the queue stays empty and its count never goes below zero. The
 chained transfer adds no logic between ``rd_ready_i`` and the S queue's
 registers and clock gates, since that path is the tightest of the register path
 (see Register path budget).
+
+``chain_q`` must be set only when the conditions will hold in the next cycle,
+and which entry is then the head depends on whether the head leaves at the
+coming edge. The S stream may still stay on an older slot whose chained word is
+offered in the deciding cycle, or an older complete entry may be at the head,
+and both leave only with ``rd_ready_i``. ``chain_q`` therefore takes
+``rd_ready_i`` of the deciding cycle at its input. This path ends at
+``chain_q`` and at no S queue register or clock gate, and it is timed at the
+lane's placement. If it misses there, ``chain_q`` is set only where the
+conditions hold whether or not the head leaves, which costs one cycle on every
+beat that follows a beat taken in the deciding cycle. A ``chain_q`` set on the
+assumption that the head leaves would send the older entry's halves with the
+new word's halves as one beat.
 
 Worked case (one element). Producer ``vmadd v24`` with ``vl`` 1 writes the low
 half of slot 0 in lane 0. The consumer ``vmadd v25`` with ``vl`` 1 and routed
@@ -1504,12 +1522,15 @@ T33.
        after the lane's clock pin
 
 The new lane output adds two multiplexers to the old path: the one pipe's choice
-between the assembly register and the result register for the low half, and the
-chained multiplexer between the result word and the S queue head, whose select
-comes from ``chain_q``. We estimate it as 94 ps of clock to output, 35 ps for each
-multiplexer, about 60 ps for a buffer and up to 65 um of wire from the result
-register, and 31 ps of output buffer, which is 255 ps, and up to 300 ps where the
-wire runs worse. The new lane input is the old input register's fill path
+between the assembly register and the result register for each half (either
+element of a slot can go first), and the chained multiplexer between the result
+word and the S queue head, whose select comes from ``chain_q``. The measured
+path from the S queue head spends 112 ps between its register and the pin over
+at most 14 um of wire, so the new output takes at least 94 ps of clock to
+output, 35 ps for each multiplexer and those 112 ps, which is 276 ps. The result
+register stands up to 51 um further from the pins, and at the 60 ps that a
+buffer and 65 um of wire are estimated to take, that adds about 45 ps, so we
+expect 276 to 320 ps. The multiplexers and the longer wire are estimates. The new lane input is the old input register's fill path
 without the register: 36 ps of input buffer, 210 ps to the entry and 22 ps of
 setup, 268 ps before any hold buffer. The raised early budget and the fill
 multiplexers delay the earliest data, so few hold buffers should remain on it.
@@ -1524,7 +1545,7 @@ The top keeps the crossbar of today, 425 ps.
      - Lane constraint
    * - Lane output, ``rd_data_o``
      - 330 ps
-     - 255 to 300 ps
+     - 276 to 320 ps
      - output delay 811 ps (from 850)
    * - Top, ``rd_data_o`` to ``xb_data_i``
      - 480 ps
@@ -1536,16 +1557,18 @@ The top keeps the crossbar of today, 425 ps.
      - input delay 810 ps (from 880), early 50 ps (from 0)
    * - Total
      - 1,141 ps
-     - 948 to 993 ps
+     - 969 to 1,013 ps
      -
 
 ``rd_valid_o``, ``xb_ready_o``, ``rd_ready_i`` and ``xb_valid_i`` keep their
 budgets (output 850 ps, input 700 ps). ``rd_valid_o`` gains one OR of two
 registers. The early budget of ``xb_data_i`` rises to 50 ps, as for ``lw_*``,
-since the crossbar alone gives at least 63 ps at FF. Every part keeps at least
-30 ps of margin, so we expect the path to close at 850 MHz. The estimates of the
-multiplexers are not measured and must be judged at the lane's placement
-before routing.
+since the crossbar alone gives at least 63 ps at FF. The top and the lane input
+keep more than 50 ps of margin. The lane output keeps 54 ps at 276 ps but only
+10 ps at 320 ps, and the path across both levels keeps 128 ps at the worst
+estimate, so we expect it to close at 850 MHz, with the lane output as the
+part at risk. The estimates of the multiplexers and the wire are not measured
+and must be judged at the lane's placement before routing.
 
 The path adds the register ``chain_q`` (two bits) and the multiplexers on
 ``rd_data_o`` in each lane, and removes the routed-B input register (64 bits)
@@ -1735,8 +1758,9 @@ Known misses and weaknesses
   does better with one pipe. The RTL of 0b200b1 gives 11 cycles from a full
   slot and 13 from a slot with one active element.
 * The chained transfer is a path across both levels in one cycle. Its split is
-  estimated at 948 to 993 ps against 1,141 ps, and the lane output's two
-  multiplexers and the lane input's fill path without a register are
+  estimated at 969 to 1,013 ps against 1,141 ps, and the lane output, with
+  10 ps of margin at its worst estimate, is the part at risk. The lane
+  output's multiplexers and wire and the lane input's fill path without a register are
   estimates until the lane is placed (see Register path budget).
 * With ``MADD_PIPES`` set to 2, which is not built, an accumulate chain issues
   an operation after 8 and 11 cycles in turn against 8, because an operation
