@@ -32,6 +32,12 @@ package vfu_testbench_pkg;
   localparam int CHAINED_LATENCY_BOUND = 8;
   localparam int ACCUMULATE_CHAIN_OPS = 32;
 
+  // WRITERS OF ONE REGISTER
+  localparam int SAME_REGISTER_LENGTHS [4] = '{1, 2, 8, 64};
+  localparam int HALF_SLOT_LENGTHS [3] = '{1, 7, 63};          // last slot holds a lone low element
+  localparam int HALF_SLOT_DELAYS [4] = '{4, 6, 8, 10};      // load acceptance to beat, plus the slot's issue offset
+  localparam int HALF_SLOT_GAPS [3] = '{0, 4, 8};
+
   // BEAT RETURN ORDERS
   localparam int ORDER_IN_ORDER = 0;
   localparam int ORDER_SWAPPED = 1;
@@ -212,6 +218,14 @@ package vfu_testbench_pkg;
     // Edges at which one lane wrote two result words, which only the second write port of the queue does.
     int last_result_edge [4] = '{default: -1};
     int double_result_writes [4] = '{default: 0};
+
+    // Last load-word write of each macro, and the result write of one watched slot that followed one.
+    int last_load_write_edge [int];
+    int watched_lane = -1;
+    int watched_register = -1;
+    int watched_slot = -1;
+    int watched_write_edge = -1;
+    bit watched_behind_load = 1'b0;
 
     typedef struct {
       logic [3:0] tag;
@@ -447,6 +461,13 @@ package vfu_testbench_pkg;
           if (!w.load) begin
             if (last_result_edge[lane] == edge_number) double_result_writes[lane]++;
             last_result_edge[lane] = edge_number;
+          end
+          if (w.load) begin
+            last_load_write_edge[record.macro] = edge_number;
+          end else if (lane == watched_lane && v == watched_register && matched == watched_slot) begin
+            watched_write_edge = edge_number;
+            watched_behind_load = last_load_write_edge.exists(record.macro) &&
+                                  last_load_write_edge[record.macro] == edge_number - 1;
           end
           if (macro_bank[record.macro] < 0 && candidates.size() > 1) begin
             int hits;
@@ -2360,6 +2381,95 @@ package vfu_testbench_pkg;
       if (value > bound) bound_failures.push_back($sformatf("%s %0d over %0d", name, value, bound));
     endfunction
 
+    // TWO ARITHMETIC WRITERS OF ONE REGISTER
+    // v0, v1 and v2 (the B operand) sit in three different banks at every slot, so no stream of these cases
+    // loses a bank read and each op reads as early as its lane allows. Values near one make every stale
+    // operand change the result.
+    task fresh_same_register_operands(input logic fmt);
+      for (int v = 0; v < 3; v++) push_load(v, 64, 0, accumulate_vector(fmt), ORDER_IN_ORDER, 2);
+      wait_quiet();
+    endtask
+
+    // vmadd v1 = v0 * v2 + v0, then vmadd v1 = v1 * v2 + v0
+    task writer_then_own_reader(input logic fmt, input int vl);
+      fresh_same_register_operands(fmt);
+      push_op(make_arith(OPCODE_VMADD, fmt, 1, 0, 2, 0, vl));
+      push_op(make_arith(OPCODE_VMADD, fmt, 1, 1, 2, 0, vl));
+      wait_quiet();
+    endtask
+
+    // vmadd v0 = v1 * v2 + v0, then vmadd v0 = v0 * v2 + v0
+    task accumulator_then_own_reader(input logic fmt, input int vl);
+      fresh_same_register_operands(fmt);
+      push_op(make_arith(OPCODE_VMADD, fmt, 0, 1, 2, 0, vl));
+      push_op(make_arith(OPCODE_VMADD, fmt, 0, 0, 2, 0, vl));
+      wait_quiet();
+    endtask
+
+    // vmadd v1 = v0 * v2 + v0 twice, then vmadd v3 = v1 * v2 + v0 and vstore v1. A pending bit that no
+    // write clears leaves the reader and the store waiting, and the watchdog ends the run.
+    task repeated_writer_then_readers(input logic fmt, input int vl);
+      fresh_same_register_operands(fmt);
+      push_op(make_arith(OPCODE_VMADD, fmt, 1, 0, 2, 0, vl));
+      push_op(make_arith(OPCODE_VMADD, fmt, 1, 0, 2, 0, vl));
+      push_op(make_arith(OPCODE_VMADD, fmt, 3, 1, 2, 0, vl));
+      push_store(1, vl);
+      wait_quiet();
+    endtask
+
+    // vmadd v1 = v0 * v2 + v0 over one more slot (all at 64 for vl 64), vmadd v0 = v0 * v2 + v0, vstore v0
+    task store_behind_next_op(input logic fmt, input int vl);
+      int longer;
+
+      longer = (vl + 8 > 64) ? 64 : vl + 8;
+      fresh_same_register_operands(fmt);
+      push_op(make_arith(OPCODE_VMADD, fmt, 1, 0, 2, 0, longer));
+      push_op(make_arith(OPCODE_VMADD, fmt, 0, 0, 2, 0, vl));
+      push_store(0, vl);
+      wait_quiet();
+    endtask
+
+    // HALF-WRITTEN SLOT BEHIND LOAD WORDS
+    // The producer of v24 writes the low half of its last slot in one lane, and the consumer
+    // vmadd v25 = v24 * v5 + v6 needs both halves. Six one-beat loads into that slot's bank hold the bank's
+    // write port, so the producer's word waits in the write queue, and the loads' start and the consumer's
+    // gap move that wait across the consumer's arrival at the slot. A bank read of the high half at the edge
+    // that writes the low half stops the run in the bank wrapper's row check.
+    task half_written_slot(input logic fmt, input int vl, input int consumer_vl, input int delay, input int gap,
+                           output bit behind_load);
+      int slot;
+      int bank;
+      int loads;
+
+      slot = (vl - 1) / 8;
+      bank = (24 + slot) % 4;
+      watched_lane = element_lane(vl - 1);
+      watched_register = 24;
+      watched_slot = slot;
+      watched_write_edge = -1;
+      watched_behind_load = 1'b0;
+
+      push_op(make_arith(OPCODE_VMADD, fmt, 24, 0, 1, 2, vl));
+      loads = 0;
+      for (int v = bank + 4; loads < 6; v += 4) begin
+        if (v == 24) continue;
+        push_load(v, 8, 0, random_vector(fmt), ORDER_IN_ORDER, delay + 2 * slot / madd_pipes);
+        loads++;
+      end
+      push_op(make_arith(OPCODE_VMADD, fmt, 25, 24, 5, 6, consumer_vl), gap);
+      wait_quiet();
+
+      if (!check(watched_write_edge >= 0)) begin
+        report($sformatf("v24 slot %0d of lane %0d (vl %0d) never written", slot, watched_lane, vl));
+      end
+      behind_load = watched_behind_load;
+      if (verbose) begin
+        $display("HALF_SLOT fmt=%0d vl=%0d consumer_vl=%0d delay=%0d gap=%0d written=%0d behind_load=%0d", fmt, vl,
+                 consumer_vl, delay, gap, watched_write_edge, behind_load);
+      end
+      watched_lane = -1;
+    endtask
+
     task test_chaining();
       int spacing;
       int latency;
@@ -2445,6 +2555,45 @@ package vfu_testbench_pkg;
                    real'(measured_completions[9] - measured_completions[1]) / 8.0);
         end else begin
           report("dependent chain did not complete");
+        end
+      end
+
+      // two arithmetic writers of one register
+      for (int fmt = 0; fmt < 2; fmt++) begin
+        foreach (SAME_REGISTER_LENGTHS[i]) begin
+          writer_then_own_reader(1'(fmt), SAME_REGISTER_LENGTHS[i]);
+          accumulator_then_own_reader(1'(fmt), SAME_REGISTER_LENGTHS[i]);
+          repeated_writer_then_readers(1'(fmt), SAME_REGISTER_LENGTHS[i]);
+          store_behind_next_op(1'(fmt), SAME_REGISTER_LENGTHS[i]);
+        end
+      end
+
+      // odd producer, longer consumer, load words in the producer's bank
+      for (int fmt = 0; fmt < 2; fmt++) begin
+        foreach (HALF_SLOT_LENGTHS[i]) begin
+          for (int longest = 0; longest < 2; longest++) begin
+            int consumer_vl;
+            int reached;
+
+            consumer_vl = longest ? 64 : HALF_SLOT_LENGTHS[i] + 1;
+            if (longest && HALF_SLOT_LENGTHS[i] + 1 == 64) continue;
+            reached = 0;
+            foreach (HALF_SLOT_DELAYS[d]) begin
+              foreach (HALF_SLOT_GAPS[g]) begin
+                bit behind_load;
+
+                half_written_slot(1'(fmt), HALF_SLOT_LENGTHS[i], consumer_vl, HALF_SLOT_DELAYS[d], HALF_SLOT_GAPS[g],
+                                  behind_load);
+                if (behind_load) reached++;
+              end
+            end
+            $display("HALF_SLOT fmt=%0d vl=%0d consumer_vl=%0d written behind a load word in %0d of %0d cases", fmt,
+                     HALF_SLOT_LENGTHS[i], consumer_vl, reached, $size(HALF_SLOT_DELAYS) * $size(HALF_SLOT_GAPS));
+            if (!check(reached > 0)) begin
+              report($sformatf("v24 slot %0d (vl %0d, fmt %0d) never written right after a load word into its bank",
+                               (HALF_SLOT_LENGTHS[i] - 1) / 8, HALF_SLOT_LENGTHS[i], fmt));
+            end
+          end
         end
       end
 
