@@ -362,10 +362,12 @@ element goes into M1, as in the specification's latency tables.
        slot arrives, and either half comes from the assembly register when its
        element went first. Both are now in the specification (Bypass, Register
        path budget).
-     - To be written in the chaining run: the three operations above with both
-       formats, each result checked against the reference model at its bank
-       write, and the same pair followed by ``vmadd v27 = v9 * v25 + v10`` with
-       routed ``vb`` (pattern 0, ``vl`` 8).
+     - ``+test=chaining`` (``high_first_slot``: the three operations above,
+       and the same pair followed by ``vmadd v27 = v9 * v25 + v10`` with routed
+       ``vb``, pattern 0, ``vl`` 8, in both formats). Every bank write and a
+       store of each result are checked against the reference model. It
+       passes on the current RTL, which predates the change and cannot show
+       the fault.
    * - L2
      - Chained transfer with an S queue that is not as ``chain_q`` predicts.
        (a) Two pipes: ``vmadd v24 = v1 * v2 + v3`` (``vl`` 16), then ``vmadd
@@ -389,10 +391,16 @@ element goes into M1, as in the specification's latency tables.
        lane's placement. If it misses, ``chain_q`` is set only where the
        conditions hold whether or not the head leaves, at one cycle on the
        beats that follow. Now in the specification (S engine and routed B).
-     - To be written in the chaining run: case (a) with ``MADD_PIPES`` 2, and
-       case (b) with the release of the load's beat 0 swept over 20 cycles
-       after the consumer's dispatch, in both formats, every routed word and
-       result checked against the reference model.
+     - ``+test=chaining`` (``chain_into_empty_queue``: case (a), and
+       ``held_load_beat_chain``: case (b) with beats 1 to 7 at once and beat
+       0 offered 0 to 31 cycles after the consumer is accepted, both in both
+       formats). Dispatch is not seen at the ports, so the sweep covers 20
+       cycles after it only if dispatch follows acceptance by at most 12
+       cycles, as the dispatch rules give here. Every bank write and a store
+       of each result are checked against the reference model, and a routed
+       word only through the results. Case (a) runs at the built pipe count
+       of one, since the bench cannot set ``MADD_PIPES``, so the two-pipe case
+       is not run. Both pass on the current RTL, which predates the change.
    * - L3
      - ``vmadd v1 = v2 * v3 + v4`` with routed ``vb`` (pattern 0, ``vl`` 1),
        then ``vmadd v1 = v5 * v6 + v7`` (``vl`` 8). Lane 1 holds no active
@@ -407,9 +415,12 @@ element goes into M1, as in the specification's latency tables.
        and an operation without active elements has its set edge one edge
        after its promotion. Now in the specification (Arith engine, Pending
        bits).
-     - To be written in the chaining run: the two operations above, then a
-       third ``vmadd v1 = v8 * v9 + v1`` (``vl`` 8), each to complete within
-       the run's time-out and be checked against the reference model.
+     - ``+test=chaining`` (``empty_mask_writer``: the two operations above,
+       then ``vmadd v1 = v8 * v9 + v1`` (``vl`` 8), in both formats). The three
+       must be done within 400 cycles, and the run's watchdog stands behind
+       that. Every bank write and a store of ``v1`` are checked against the
+       reference model. It passes on the current RTL, which predates the
+       change.
    * - L4
      - Register path budget. The measured S queue head path spends 112 ps
        from its register to ``rd_data_o`` over at most 14 um (206 ps with

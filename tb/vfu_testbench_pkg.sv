@@ -38,6 +38,9 @@ package vfu_testbench_pkg;
   localparam int HALF_SLOT_DELAYS [4] = '{4, 6, 8, 10};      // load acceptance to beat, plus the slot's issue offset
   localparam int HALF_SLOT_GAPS [3] = '{0, 4, 8};
 
+  // HELD LOAD BEAT
+  localparam int HELD_BEAT_DELAYS = 32;              // cycles after the consumer's acceptance
+
   // BEAT RETURN ORDERS
   localparam int ORDER_IN_ORDER = 0;
   localparam int ORDER_SWAPPED = 1;
@@ -2470,6 +2473,112 @@ package vfu_testbench_pkg;
       watched_lane = -1;
     endtask
 
+    // SLOT ORDER, CHAINED TRANSFERS AND EMPTY-MASK WORDS
+    task fresh_operands(input logic fmt, input int first, input int last);
+      for (int v = first; v <= last; v++) push_load(v, 64, 0, accumulate_vector(fmt), ORDER_IN_ORDER, 2);
+      wait_quiet();
+    endtask
+
+    // A case that outlasts its time-out ends the run, naming the case and the operations left.
+    task wait_case(input string name, input int limit);
+      int start;
+
+      start = cycle;
+      while (!quiet()) begin
+        next_core_tick();
+        if (cycle - start > limit) begin
+          void'(check(1'b0));
+          report($sformatf("%s not done within %0d cycles: %0d operations outstanding, %0d queued", name, limit,
+                           outstanding.size(), issue_queue.size()));
+          foreach (outstanding[tag]) begin
+            $display("  outstanding tag %0d operation %0d vd %0d vl %0d, %0d bank writes and %0d store beats missing",
+                     tag, outstanding[tag].serial, outstanding[tag].op.vd, vector_length(outstanding[tag].op),
+                     outstanding[tag].words_left, outstanding[tag].beats_left);
+          end
+          finish_run();
+        end
+      end
+    endtask
+
+    // vmadd v24 = v1 * v2 + v3 (vl 7), vmadd v25 = v24 * v5 + v6 (vl 8), then either vmadd v26 = v25 * v7 + v8
+    // (vl 8) or vmadd v27 = v9 * v25 + v10 with routed vb (pattern 0, vl 8). With one pipe, lane 3 issues
+    // element 7 of v25 first and element 6 last, so the reader of v25 meets a word whose low half came second.
+    task high_first_slot(input logic fmt, input bit routed);
+      int reader;
+
+      reader = routed ? 27 : 26;
+      fresh_operands(fmt, 1, 10);
+      push_op(make_arith(OPCODE_VMADD, fmt, 24, 1, 2, 3, 7));
+      push_op(make_arith(OPCODE_VMADD, fmt, 25, 24, 5, 6, 8));
+      if (routed) push_op(make_arith(OPCODE_VMADD, fmt, 27, 9, 25, 10, 8, 1'b1, 0));
+      else push_op(make_arith(OPCODE_VMADD, fmt, 26, 25, 7, 8, 8));
+      wait_case($sformatf("high-first slot (fmt %0d, reader v%0d)", fmt, reader), 400);
+      push_store(24, 7);
+      push_store(25, 8);
+      push_store(reader, 8);
+      wait_quiet();
+    endtask
+
+    // vmadd v24 = v1 * v2 + v3 (vl 16), then vmadd v25 = v4 * v24 + v5 with routed vb (pattern 0, vl 16).
+    // With two pipes slot 0 chains while every S queue is empty, and slot 1 follows a cycle later.
+    task chain_into_empty_queue(input logic fmt);
+      fresh_operands(fmt, 1, 5);
+      push_op(make_arith(OPCODE_VMADD, fmt, 24, 1, 2, 3, 16));
+      push_op(make_arith(OPCODE_VMADD, fmt, 25, 4, 24, 5, 16, 1'b1, 0));
+      wait_case($sformatf("chain into an empty S queue (fmt %0d)", fmt), 400);
+      push_store(24, 16);
+      push_store(25, 16);
+      wait_quiet();
+    endtask
+
+    // vload v26 with beat 0 held, vmadd v24 = v1 * v2 + v3 (vl 64), vmadd v25 = v26 * v24 + v5 with routed vb
+    // (vl 64). Beats 1 to 7 come at once and wait in the load return buffer. Beat 0 is offered delay cycles
+    // after the consumer is accepted, which moves the consumer's first slot across the routed beats that the
+    // B collectors refuse while its stream A waits on v26.
+    task held_load_beat_chain(input logic fmt, input int delay, output int waited);
+      logic [2047:0] memory;
+      logic [3:0] tag;
+      issue_item_t consumer;
+      int accepted;
+
+      memory = accumulate_vector(fmt);
+      accepted_load_tags.delete();
+      measured_acceptances.delete();
+      measured_completions.delete();
+      push_load(26, 64, 0, memory, ORDER_NONE);
+      push_op(make_arith(OPCODE_VMADD, fmt, 24, 1, 2, 3, 64));
+      consumer = new_item(make_arith(OPCODE_VMADD, fmt, 25, 26, 24, 5, 64, 1'b1, 0));
+      consumer.measure = 1'b1;
+      issue_queue.push_back(consumer);
+
+      while (accepted_load_tags.size() == 0) next_core_tick();
+      tag = accepted_load_tags[0];
+      for (int b = 1; b < 8; b++) push_raw_beat(tag, b, load_beat_data(memory, b), cycle + 1);
+      while (measured_acceptances.size() == 0) next_core_tick();
+      accepted = measured_acceptances[0];
+      push_raw_beat(tag, 0, load_beat_data(memory, 0), accepted + delay);
+      wait_case($sformatf("held load beat (fmt %0d, beat 0 offered %0d cycles after the consumer)", fmt, delay), 600);
+
+      waited = -1;
+      if (check(measured_completions.size() == 1)) waited = measured_completions[0] - accepted;
+      if (verbose) $display("HELD_BEAT fmt=%0d delay=%0d consumer accepted %0d done %0d", fmt, delay, accepted, waited);
+      push_store(25, 64);
+      wait_quiet();
+    endtask
+
+    // vmadd v1 = v2 * v3 + v4 with routed vb (pattern 0, vl 1), vmadd v1 = v5 * v6 + v7 (vl 8), then
+    // vmadd v1 = v8 * v9 + v1 (vl 8). Lanes 1 to 3 hold no active element of the first operation and pass
+    // one word with an empty mask, which the second must wait for before it is promoted.
+    task empty_mask_writer(input logic fmt);
+      fresh_operands(fmt, 1, 9);
+      push_op(make_arith(OPCODE_VMADD, fmt, 1, 2, 3, 4, 1, 1'b1, 0));
+      push_op(make_arith(OPCODE_VMADD, fmt, 1, 5, 6, 7, 8));
+      push_op(make_arith(OPCODE_VMADD, fmt, 1, 8, 9, 1, 8));
+      wait_case($sformatf("writers of v1 behind an empty-mask word (fmt %0d)", fmt), 400);
+      push_store(1, 8);
+      wait_quiet();
+    endtask
+
     task test_chaining();
       int spacing;
       int latency;
@@ -2595,6 +2704,31 @@ package vfu_testbench_pkg;
             end
           end
         end
+      end
+
+      // slot order, chained transfers and empty-mask words
+      for (int fmt = 0; fmt < 2; fmt++) begin
+        int earliest;
+        int latest;
+
+        high_first_slot(1'(fmt), 1'b0);
+        high_first_slot(1'(fmt), 1'b1);
+        chain_into_empty_queue(1'(fmt));
+        empty_mask_writer(1'(fmt));
+
+        fresh_operands(1'(fmt), 1, 5);
+        earliest = -1;
+        latest = -1;
+        for (int delay = 0; delay < HELD_BEAT_DELAYS; delay++) begin
+          int waited;
+
+          held_load_beat_chain(1'(fmt), delay, waited);
+          if (delay == 0) earliest = waited;
+          latest = waited;
+        end
+        $display("HELD_BEAT fmt=%0d consumer done %0d cycles after acceptance with beat 0 offered at once, %0d with it offered %0d cycles later",
+                 fmt, earliest, latest, HELD_BEAT_DELAYS - 1);
+        if (!check(latest > earliest)) report($sformatf("held beat 0 of v26 (fmt %0d) never delayed its consumer", fmt));
       end
 
       store_all_registers();
