@@ -1093,8 +1093,19 @@ The core clock insertion limit at SS is 595 ps. We plan 220 ps of top trunk
 from the port to the four lane clock pins and 330 ps inside a lane through its
 three gate levels, which is 550 ps and leaves 45 ps. The lane's 330 ps holds
 with LVT clock buffers and gates. In RVT it is about 370 ps, which would leave
-5 ps, so the clock tree is LVT. The top balances its own sinks to the lanes'
-mean.
+5 ps, so the clock tree is LVT.
+
+The top's trunk to the lanes is a root buffer below the clock port, a branch
+buffer between each pair of lanes and a leaf buffer just above each lane's
+clock pin, placed so that the root stands half way between the branches and
+each branch half way between its two leaves. The leaves leave only a short
+stub to each pin, so that a detour in the routed wire cannot put one lane
+ahead of the others. The top's own registers and the lanes' registers are then
+balanced to one target at the slow corner, the lanes' mean register arrival
+(the lane clock pins plus the insertion that the lane's timing view gives). A
+delay chain ahead of the top's own tree moves the top's registers later, and a
+delay chain ahead of the two branches moves the lanes later, whichever is
+early.
 
 The divider register is clocked from the top trunk before it branches to the
 lanes, at 150 to 250 ps. Its clock-to-output, the divider's clock buffer, one
@@ -1121,15 +1132,22 @@ Timing margins
 Floorplan
 =========
 
-The top outline is about 300 x 150 um, about 2:1, fixed at RTL freeze from the
-first full placement. The four lanes stand in a row along the south edge, lane 0
-at the west, with plain channels of 10 um between them. A strip about 32 um high
-runs along the north edge above the lanes, and a column about 28 um wide runs
-down the west edge.
+The top outline is 308.88 x 169.02 um (52,207 um\ :sup:`2`, 1.83:1), fixed at
+RTL freeze. The four lanes stand in a row along the south edge, lane 0 at the
+west, with plain channels of 10 um between them. A strip 43 um high runs along
+the north edge above the lanes, and a column 28 um wide runs down the west
+edge. The outline is derived once from the lane outline below:
 
-* Four lanes of 60 um, three channels of 10 um and the 28 um column give a
-  width of 298 um.
-* A lane of 118 um and the 32 um strip give a height of 150 um.
+* Four lanes of 62.64 um, three channels of 10 um and the 28 um column give
+  308.56 um, rounded up to the placement grid of 0.432 um (eight sites) to
+  308.88 um.
+* A lane of 123.93 um above the south pin band of 1.08 um, the north strip of
+  44 um less the north pin band, rounded up to a pair of 0.27 um rows, and the
+  north pin band give 169.02 um.
+
+Both outlines are fixed figures. The floorplan scripts no longer size either
+one from the synthesized area, and report the utilization that the RTL gives
+in it. The floorplan check holds both outlines to these figures.
 
 .. list-table::
    :header-rows: 1
@@ -1156,19 +1174,20 @@ down the west edge.
      - hardened ``vfu_lane``
      - every lane pin on its north edge, power on M6
 
-The north edge carries 672 pins over 300 um, the west edge 111 over 150 um and
+The north edge carries 672 pins over 309 um, the west edge 111 over 169 um and
 the south edge 107 within the column's 28 um.
 
 Lane outline
 ------------
 
-A lane is about 24,000 cells at 0.12 um\ :sup:`2` (2,880 um\ :sup:`2`) and four
-macros of 8.36 x 28 um (936 um\ :sup:`2`). At 53% utilization this needs
-7,200 um\ :sup:`2`, so the lane is about 60 x 118 um. The outline is set so
-that the first synthesized netlist fills 53% of it. Scan flops, the clock tree
-and hold buffers then add 10 to 15 points (the macro inputs alone need about
-five hold buffers each), and the first placement must show that the lane still
-routes on M1 to M6.
+The lane outline is 62.64 x 123.93 um (7,763.0 um\ :sup:`2`), fixed at RTL
+freeze. Its core holds 454 rows of 0.27 um between one empty row at the south
+edge and a pin band of four rows at the north edge. At freeze the synthesized
+cells and the four banks (8.36 x 28 um each) filled 53% of that core, and the
+height is about twice the width, so that four lanes and their channels span the
+top's 2:1 outline. Scan flops, the clock tree and hold buffers then add 10 to
+15 points (the macro inputs alone need about five hold buffers each), and the
+lane must still route on M1 to M6.
 
 The banks stand two on each side edge, flush with it so that no short rows are
 left, with their pins facing the collectors in the middle. The pipes fill the
