@@ -127,3 +127,28 @@ signoff: vfu_lane-handoff kelso_vfu-handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; bash -c "$$step" || { echo "== FAILED: $$step"; failed=$$((failed + 1)); }; \
 	done; echo "sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
+
+# HAND-OFF
+# Both levels' views from one build folder, their scan chains and a
+# manifest. HANDOFF_RUNS names the runs that built them.
+.PHONY: handoff handoff-selftest
+handoff: vfu_lane-handoff kelso_vfu-handoff
+	HANDOFF_RUNS="$(HANDOFF_RUNS)" scripts/handoff.sh
+
+handoff-selftest:
+	scripts/handoff_selftest.sh
+
+# DOCUMENT FIGURES
+# The power note and the measured blocks of the integration notes from the
+# build folder of a make signoff run, which LANE_RUN, TOP_RUN and RUN_COMMIT
+# name. The power split reuses that run's activity. A limit missed at FF
+# still leaves its figures, which the notes give.
+.PHONY: doc-figures
+doc-figures:
+	@[ -n "$(LANE_RUN)" ] && [ -n "$(TOP_RUN)" ] && [ -n "$(RUN_COMMIT)" ] || \
+	  { echo "LANE_RUN, TOP_RUN and RUN_COMMIT must name the runs of the build folder"; exit 1; }
+	scripts/power_ratios.sh power
+	-CLOCK_CORNER=fast scripts/clock_insertion.sh
+	scripts/port_timing.sh
+	python3 scripts/power_doc.py --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --commit $(RUN_COMMIT)
+	python3 scripts/integration_figures.py --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --commit $(RUN_COMMIT)
