@@ -112,8 +112,8 @@ cell-targets-check:
 # not stop the rest, and the target fails if any step failed.
 FINAL_ODBS = DFT_LANE_ODB=build/flow/vfu_lane/6_final.odb DFT_TOP_ODB=build/flow/kelso_vfu/6_final.odb
 SIGNOFF_STEPS = \
-  "signoff run signoff/vfu_lane.toml -j $(SIGNOFF_THREADS)" \
-  "signoff run signoff/kelso_vfu.toml -j $(SIGNOFF_THREADS)" \
+  "signoff run signoff/vfu_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)" \
+  "signoff run signoff/kelso_vfu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)" \
   "scripts/flat_timing.sh" \
   "scripts/clock_insertion.sh" \
   "scripts/power_ratios.sh" \
@@ -122,6 +122,7 @@ SIGNOFF_STEPS = \
   "$(FINAL_ODBS) DFT_WORK=build/dft/scan_shift_final scripts/scan_shift_check.sh" \
   "$(FINAL_ODBS) DFT_WORK=build/dft/reset_x_final scripts/reset_x_check.sh netlist"
 
+# SIGNOFF_RECORD=--record writes the sign-off figures to runs/signoff.csv.
 .PHONY: signoff
 signoff: vfu_lane-handoff kelso_vfu-handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
