@@ -675,6 +675,46 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - not read
      - not finished
      - not read
+   * - L26
+     - ``vfu_lane``
+     - 0b200b1 (flow of 5ee3def, fixed outline)
+     - one ``make signoff`` in a clone with an empty build folder; SIGNOFF
+       PASS, 27 checks passed (sign-off with ``--record`` at 8e87b7b)
+     - +19.2
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 3,430.0
+   * - T35
+     - ``kelso_vfu``
+     - T34's database from the tree stage on, last repair stage of 5ee3def
+     - last repair stage again: the new handler read the pin of DRT-1231
+       from the log and routed its cell's nets again, and routing then held
+       437 violations for 60 passes (see ``thirteenth_pass.rst``)
+     - +8.7 (before routing the patch, flow constraints)
+     - 0
+     - +1.5 (FF, flow)
+     - not read
+     - 437 from the router
+     - not read
+   * - T36
+     - ``kelso_vfu``
+     - 0b200b1 (flow of 5ee3def, fixed outline, new trunk), on the views of
+       L26
+     - the same ``make signoff``; its last repair stage left 392 routing
+       violations twice (partial and full re-route, 0696f3a), so fill and
+       the final database come from the stage before it. SIGNOFF FAIL at
+       8e87b7b: 26 checks passed, clock slew 64.9 ps against 60 at TT and
+       four latency goals open, all in ``signoff/pending``. Flat setup
+       +8.9 ps, flat hold +1.6 ps, flat core skew 69.6 ps; every project
+       check passes
+     - +22.1
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0 from the router of the routing stage, 0 at sign-off
+     - 3,610.4 (cells of the top alone)
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
@@ -687,10 +727,11 @@ sign-off), ``third_pass.rst`` (runs L10 to L12, T9 and T10),
 T22 and T23, cut off, and L18 and T24), ``ninth_pass.rst`` (runs L19 and
 T25 to T28), ``tenth_pass.rst`` (runs T30, L20, T29, L21 and T31), ``eleventh_pass.rst``
 (the chained operand latency measured, and sign-off with that bench),
-``twelfth_pass.rst`` (the low-half bypass, runs L22 to L25 and T32 to T34). The
+``twelfth_pass.rst`` (the low-half bypass, runs L22 to L25 and T32 to T34),
+``thirteenth_pass.rst`` (fixed outlines, the top's trunk, runs L26, T35 and T36). The
 pictures in
 ``pictures/`` show the placed top of run T9 (T11 to T14 start from that
-placement), the routed top of T33 and the routed lane of L25, drawn by
+placement), the routed top of T36 and the routed lane of L26, drawn by
 ``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
 lane's threshold-voltage flavours, so its layout is that of L12, and the
 picture drawn from L16's final database is the same file byte for byte.

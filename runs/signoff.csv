@@ -20,19 +20,20 @@ kelso_vfu,bench_scalar_start_ns,388.786
 kelso_vfu,bench_workload_dispatch_interval,16
 kelso_vfu,bench_workload_end_ns,1338.99
 kelso_vfu,bench_workload_start_ns,369.97
-kelso_vfu,cell_area_um2,3638.19
-kelso_vfu,core_area_um2,50633.2
-kelso_vfu,die_area_um2,51292.9
+kelso_vfu,cell_area_um2,3610.43
+kelso_vfu,core_area_um2,51539.7
+kelso_vfu,die_area_um2,52206.9
 kelso_vfu,excepted_endpoints,0
 kelso_vfu,exceptions,6
-kelso_vfu,hold_slack_ns,0.002796
+kelso_vfu,hold_slack_ns,0.00292
 kelso_vfu,madd_rate_vs_plan,1
+kelso_vfu,outline_aspect,1.82748
 kelso_vfu,period_ns,1.176
-kelso_vfu,power_mw,68.1478
-kelso_vfu,setup_slack_ns,0.0141
+kelso_vfu,power_mw,68.17
+kelso_vfu,setup_slack_ns,0.022109
 kelso_vfu,synth_cells,19832
 kelso_vfu,timed_endpoints,22871
-kelso_vfu,wire_length_um,295112
+kelso_vfu,wire_length_um,296489
 vfu_lane,bench_axi_output_changes_checked,463
 vfu_lane,bench_axi_reset_waiting_operations,8
 vfu_lane,bench_chained_dispatch_interval_fmt0,16
@@ -54,15 +55,15 @@ vfu_lane,bench_scalar_start_ns,388.786
 vfu_lane,bench_workload_dispatch_interval,16
 vfu_lane,bench_workload_end_ns,1338.99
 vfu_lane,bench_workload_start_ns,369.97
-vfu_lane,cell_area_um2,3407.08
-vfu_lane,core_area_um2,7505.78
-vfu_lane,die_area_um2,7589.18
+vfu_lane,cell_area_um2,3429.96
+vfu_lane,core_area_um2,7678.41
+vfu_lane,die_area_um2,7762.98
 vfu_lane,excepted_endpoints,0
 vfu_lane,exceptions,6
-vfu_lane,hold_slack_ns,0.00154
+vfu_lane,hold_slack_ns,0.001616
 vfu_lane,period_ns,1.176
-vfu_lane,power_mw,14.5099
-vfu_lane,setup_slack_ns,0.005566
+vfu_lane,power_mw,14.5185
+vfu_lane,setup_slack_ns,0.019213
 vfu_lane,synth_cells,24589
 vfu_lane,timed_endpoints,18657
-vfu_lane,wire_length_um,170735
+vfu_lane,wire_length_um,173072

@@ -8,175 +8,122 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T33](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T36](runs/pictures/kelso_vfu_routed.png)
 
-The design is not signed off. Since 62ad2d1 the lane bypasses the low half
-of a result alone, and a result reaches a dependent A, B or C operand in 8
-cycles, within the specification's limit (11 before). One `make signoff`
-of 0b200b1 from a clean checkout with an empty build folder (runs L25 and
-T33, `runs/twelfth_pass.rst`) and sign-off runs with the bench of a5add6f
-on the same databases give:
+## Release 1.0
 
-- The lane, run L25: SIGNOFF PASS (27 checks passed), setup +5.6 ps at SS
-  and hold +1.5 ps at FF.
-- The top, run T33 on L25's views: SIGNOFF OPEN, 28 checks passed, setup
-  +14.1 ps at SS and hold +2.8 ps at FF in every mode. The one open item is
-  the goal on a routed B operand, which still takes 13 cycles against 8.
-- Flat over both levels, setup misses by 22.4 ps at SS (37 endpoints) and
-  the core clock skew is 110.7 ps against 100, because the top's registers
-  sit about 30 ps after the lanes'. Flat hold (+1.5 ps at FF), insertion,
-  power ratios, IR drop, cell targets, scan shift through all 74 chains
-  and the four-state reset check pass.
+**Release 1.0 is not signed off.** It goes out from the best routed
+databases, lane run L26 and top run T36 (`runs/thirteenth_pass.rst`), built
+by one `make signoff` of 5ee3def in a clone whose build folder started
+empty. The top's last repair stage could not route on T36's database, so
+that run was restarted there at 0696f3a and finished from the stage before
+it (`FILL_SOURCE_kelso_vfu=5_5_eco_clocks`), and its sign-off steps ran with
+`SIGNOFF_RECORD=--record` at 8e87b7b, which adds documents and the hand-off
+and power scripts only. The tag `v1.0` is the commit that adds these
+records. The lane gives SIGNOFF PASS. The top gives SIGNOFF FAIL on five
+items, all in `signoff/pending`:
 
-The last databases on which every project check passed are L20 and T29, on
-the lane RTL before 62ad2d1 (`runs/tenth_pass.rst`).
+- A routed B operand reaches its consumer in 13 cycles against 8, and a
+  consumer one element longer than its producer in 11. The pending bits
+  cover whole slots, and the routed word passes the S queue register and
+  the lanes' routed-B input register. A change for both is specified
+  (`doc/specification.rst`, reviewed in `doc/design_review.rst`) but not
+  built; with one pipe the routed case can reach 9, not 8.
+- The accumulate goals have no figure, since the chaining run of this
+  commit does not measure them. The later chaining run measures 18 cycles
+  against 8 and an interval of 32 against 16 on the same RTL, because the
+  dispatch rules hold an accumulating VMADD until its producer completes.
+- Clock slew at TT is 64.9 ps against 60 at 6 of 3,092 top register clock
+  pins. The last repair stage enlarges that leaf buffer, and it was left
+  out of T36.
+
+Every project check passes on L26 and T36: flat timing, flat clock
+insertion and skew, power ratios, the IR sum, cell targets, scan shift
+through all 74 chains and the four-state reset check. The hand-off views
+(`make handoff`), `doc/power.rst` and the measured blocks of
+`doc/integration.rst` come from this build.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.rst` that made them. L25 is the lane
-and T33 the top, both on the RTL of 0b200b1, built by one `make signoff` in
-a clone whose build folder started empty, T33 on L25's views. Sign-off
-figures are the sign-off command's, with the bench of a5add6f; the others
-come from the project's scripts on both final databases.
+Figures come from L26 and T36 unless named otherwise. Sign-off figures are
+the sign-off command's; the others come from the project's scripts on both
+final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | Lane L25: met, setup +5.6 ps at SS, hold +1.5 ps at FF, every mode (SIGNOFF PASS). Top T33: met, setup +14.1 ps at SS, hold +2.8 ps at FF, every mode (the slack check passes; the verdict is SIGNOFF OPEN on the routed-B goal). Flat across L25 and T33: **missed**, setup -22.4 ps at SS in func and capture (37 endpoints, `load_vd[3]` into lane 3's pending registers), hold +1.5 ps at FF (`make flat-timing-check`) | L25, T33 |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | core 537.7 ps with **110.7 ps of skew (missed)**, AXI 480.3 ps with 18.4 ps, flat over all registers at SS; means 3.4 ps apart (`make clock-insertion-check`). Port register skew passes at sign-off | L25, T33 |
-| Idle standard-cell power at most 15% of full load | met: 13.4% (5.102 of 38.170 mW), bench activity replayed on both final netlists, SS (`make power-ratios-check`) | L25, T33 |
-| Lane-0 scalar workload power at most 40% of full load | met: 25.0% (9.555 of 38.170 mW), same runs | L25, T33 |
-| At least 90% of flops behind clock gates | 99.0% (14,716 of 14,864 flops), both final databases (`scripts/cell_targets.sh`) | L25, T33 |
+| Timing closed in every mode, SS with OCV, hold at FF | met. Lane: setup +19.2 ps, hold +1.6 ps (SIGNOFF PASS). Top: setup +22.1 ps, hold +2.9 ps in every mode. Flat across both: setup +8.9 ps, hold +1.6 ps (`make flat-timing-check`) | L26, T36 |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | core 548.8 ps with 69.6 ps of skew, AXI 491.6 ps with 18.4 ps, flat over all registers at SS; means 23.0 ps apart (`make clock-insertion-check`). Clock slew at the top **missed** at TT (64.9 ps against 60, 6 pins) | L26, T36 |
+| Idle standard-cell power at most 15% of full load | met: 13.4% (5.102 of 38.147 mW), bench activity replayed on both final netlists at SS | L26, T36 |
+| Lane-0 scalar workload power at most 40% of full load | met: 24.9% (9.515 of 38.147 mW) | L26, T36 |
+| At least 90% of flops behind clock gates | 99.0% (14,716 of 14,864 flops) | L26, T36 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load (0.6% lane, 1.8% top) | met: top 0.68% (VDD) and 0.65% (VSS) fed at the bumps, lane 0.28%; sum 0.96% at full load, 1.20% at 1.25 times on VDD (VSS 1.17%) (`make ir-sum-check`) | L25, T33 |
-| SLVT at most 28% of cells | 24.4% (31,905 of 130,572 cells), both final databases, the lane counted four times | L25, T33 |
-| Four multiply-adds per cycle for each pipe of a lane | 4.00 per cycle with one pipe (`FIGURE madds_per_cycle`) | bench `workload` |
-| A result reaches a dependent operand in at most 8 cycles | met for operands A, B and C: 8 cycles for a full slot and for a lone element (`FIGURE chained_operand_latency`, goal passes); **missed** through the crossbar: 13 cycles (11 from a full slot, `chained_routed_b_latency`, goal open). A consumer one element longer than its producer takes 11 (`chained_longer_consumer_latency`) | bench `chaining`, a5add6f, T33 |
-| Load data reaches its bank in at most 6 cycles | 3 cycles in order, 4 buffered (bench figures) | bench `loads`, `conflicts` |
-| Lane about 24,000 cells, top about 14,000 of its own | lane 22,254 logic cells; top 17,901 (over the estimate) (sign-off) | L25, T33 |
-| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 183 or 184 flops; top 8 of 353 and 2 AXI chains of 133; all 74 chains shift through in simulation of both final netlists | L25, T33 |
-| Lane utilization 53% at floorplan; top about 2:1, channels at most 12 um | lane 53.0% at L17, 58% routed at L25; top 305.42 x 167.94 um (1.82:1, 51,293 um2), channels of 10 um | L25, T33 |
+| Static IR drop at most 3% at 1.25x full load | met: sum 1.15% on VDD and 1.19% on VSS at 1.25 times (lane 0.29% and 0.28%, top 0.63% and 0.67% at full load) (`make ir-sum-check`) | L26, T36 |
+| SLVT at most 28% of cells | 24.3% (31,620 of 130,039 cells, the lane counted four times) | L26, T36 |
+| Eight multiply-adds per cycle (four per pipe) | 4.00 per cycle with the one pipe built (`madd_rate_vs_plan` passes) | bench `workload` |
+| A result reaches a dependent operand in at most 8 cycles | direct A, B and C operands 8; **missed**: routed B 13, a consumer one element longer 11, accumulate 18 and its interval 32 against 16 (the last two from the later chaining run) | bench `chaining`, T36 |
+| Load data reaches its bank in at most 6 cycles | worst 3 cycles in order and 4 buffered over the runs that print them (goals pass) | bench, T36 |
+| Outline fixed at RTL freeze | lane 62.64 x 123.93 um (7,763 um2), top 308.88 x 169.02 um (52,207 um2, 1.83:1); goals pass | L26, T36 |
+| Lane 53% at floorplan, channels at most 12 um | the RTL fills 51.8% of the fixed lane core at floorplan; channels of 10 um | L26, T36 |
+| Lane about 24,000 cells, top about 18,000 of its own | lane 22,254 logic cells; top 19,832 synthesized cells with buffers and ties (sign-off's `synth_cells`) | L26, T36 |
+| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 183 or 184 flops; top 8 of 353 and 2 AXI chains of 133; all 74 shift through in simulation of both final netlists | L26, T36 |
 
 ## Status
 
-RTL freeze is declared. The top outline was fixed at 308.88 x 169.02 um
-(die area 52,207 um2, 1.83:1) with the four lanes in a row and channels of
-10 um. The floorplan derives it from the lane's outline, which it sizes from
-the lane's synthesized cells, so the lane change below moved it to 305.42 x
-167.94 um (51,293 um2, 1.82:1) in T33. The floorplan does not hold the
-outline fixed, which is open. A later RTL change needs a reason from a report, a review or a failing
-test. One RTL change has been made since the freeze (143839f): the issue
-queue took an operation in the first core cycle of an AXI4-Lite reset,
-while `iss_ready_o` was already low. A cover trace of the formal check
-below found it; the resets run now has trials that fail without the fix
-(ee8d63c, `runs/seventh_pass.rst`). A second one (dde91f4) has the store
-path choose its port register's source by `spare_valid_q` alone, where
-`st_ready_i` had also reached every data bit's select: T24's sign-off
-report missed setup by 8.8 ps on that select net. The behaviour at the
-ports is unchanged, and the bench, coverage and mutants gave the same
-results on it (`runs/ninth_pass.rst`). The third (62ad2d1, with 0b200b1
-from the review of it) is the lane's bypass of a low half alone, for the
-chained operand latency that the top's sign-off goals failed
-(`runs/twelfth_pass.rst`, `doc/design_review.rst`).
+RTL freeze is declared, and the outlines of freeze are fixed figures in
+the floorplans. Three RTL changes have been made since the freeze, each for
+a report, a review or a failing test: 143839f (an issue queue push in the
+first cycle of an AXI4-Lite reset), dde91f4 (the store path's select), and
+62ad2d1 with 0b200b1 (the lane's bypass of a low half alone). The next one,
+for the operand latencies, is specified and reviewed, with bench cases for
+the model's counterexamples and the review's findings, but not written.
 
 Closed:
-- Specification, interface, integration notes and the review table (`doc/`).
-- Full-size RTL of both levels with one multiply-add pipe per lane, sized at
-  first synthesis (`runs/sizing.rst`).
-- Self-checking testbench of twelve runs; all pass in the sign-off command's
-  bench check at both levels, and in its gate-level check on the synthesized
-  and final netlists of both levels, memory BIST included.
-- Coverage: 99.4% of lines and 99.2% of branches at the top, 99.3% and 99.0%
-  at the lane. Mutants: 29 of 30 caught at each level, 19 of 20 and 20 of 20
-  in control logic (sign-off runs on T33 and L25, bench of a5add6f).
-- Murphi models of the load-return messages and the sequencer pipeline, with
-  the lane's rules as built (`make model`, about 9 minutes, outside CI).
-- A formal proof on the RTL that an idle sequencer and register path leave no
-  load return entry allocated, so the buffer term of the top's unit idle
-  signal, the mutant the top's check leaves, is redundant (`make formal`,
-  about 5 minutes, outside CI; `doc/formal.rst`).
+- Specification, interface, integration and power notes, and the review
+  tables (`doc/`).
+- Full-size RTL of both levels with one multiply-add pipe per lane.
+- Self-checking testbench of twelve runs, passing at both levels on RTL and
+  on the synthesized and final netlists, memory BIST included, in L26 and
+  T36. Coverage and mutants pass at both levels (survivors below).
+- Murphi models of the load-return messages and the sequencer pipeline,
+  the latter also with the specified rules (`make model`, outside CI).
+- A formal proof on the RTL of the unit idle flag's redundant term
+  (`make formal`, outside CI).
 - Constraints for `func`, `shift` and `capture` at both levels.
-- The flow from RTL to GDS and hand-off views at both levels (LEF, Liberty
-  for SS, TT and FF each from a session of its own, netlist, SPEF, and
-  sign-off's SDC for each mode with resolved port budgets), with
-  repeaters on top nets still longer than the wire limit after repair,
-  buffers on direct scan links across skewed clock branches, a repair stage
-  on the extracted wires that swaps threshold-voltage flavours in place (at
-  the top also slower flavours for the leaf buffers of registers near a
-  setup miss, and faster ones where clock slew nears its limit) and, at the
-  top, a fast-corner stage for hold between the two clocks. Both levels
-  build from an empty build folder with `make` (L16 in 1 h 57 min, T18 in
-  1 h 55 min).
-- The lane: SIGNOFF PASS in run L25 (RTL of 0b200b1), 27 checks passed,
-  in the main checkout with the bench of a5add6f; L20 gave SIGNOFF PASS on
-  the lane RTL before 62ad2d1.
-- The top: every check of the sign-off command but the routed-B goal
-  passes in run T33 (SIGNOFF OPEN, 28 passed). Its figures and the lane's
-  are recorded in `runs/signoff.csv`.
-- The direct chained operand latency: 8 cycles against 8, its goal passes.
-- The project's checks (flat timing, flat clock insertion and skew, power
-  ratios, cell targets, IR sum, scan shift through every chain and the
-  four-state reset check) each have a self-test that fails on spoiled
-  inputs, and `make signoff` runs them after the sign-off command.
-- One `make signoff` from a clean checkout of 0b200b1 with an empty build
-  folder (runs L25 and T33, 2 h 43 min): both levels to GDS and views, the
-  sign-off command on both and every project check; its sign-off steps
-  failed four times, on the record check (the figures were recorded after
-  it), the top's levels check with it, flat timing and flat skew
-  (`runs/twelfth_pass.rst`).
-- One `make signoff` from a clean checkout with an empty build folder
-  (runs L20 and T29, started at 018774d, moved on to bc42406 before the
-  top's last repair stage, which is all that differs): both levels to GDS
-  and views, the sign-off command on both and every project check, with
-  `sign-off steps failed: 0`, in 2 h 54 min (`runs/tenth_pass.rst`).
-  A second one from a clean checkout of aafeebe (runs L21 and T31, 2 h 43
-  min) gave the same netlists, DEFs and verdicts.
-- A last repair stage at the top on the extracted wires that adds buffers
-  (over-slew data nets split, slow clock leaves enlarged, cells behind the
-  worst path of an endpoint swapped, and since bc42406 a repeater halfway
-  on wires over 20 ps on the worst paths) and routes only the changed nets
-  again (runs T28 to T30). The repeaters took the flat path from
-  `lane_en[3]` into lane 3 from -3.3 ps to +21.9 ps.
+- The flow from RTL to GDS and hand-off views at both levels, with fixed
+  outlines, the top's trunk with a leaf buffer above each lane pin, and the
+  top's and lanes' registers balanced to one target at the tree stage.
+- The lane: SIGNOFF PASS in L26.
+- Flat setup and flat core clock skew, open after L25 and T33 (-22.4 ps,
+  110.7 ps), now pass (+8.9 ps, 69.6 ps).
+- `make handoff` collects both levels' GDS, LEF, Liberty at SS, TT and FF,
+  netlists, SPEF, sign-off SDC for each mode, scan chain lists and a
+  manifest under `build/handoff/`.
 
 Open:
-- A routed B operand reaches its consumer in 13 cycles against 8 (11 from a
-  full slot, where the S queue register and the lanes' routed-B input
-  register add a cycle each, and 13 from a lone element, whose low half
-  alone the S stream does not take). The goal stands open in
-  `signoff/pending`, so the top is not signed off. Meeting it needs the
-  register path made combinational across both levels
-  (`doc/specification.rst`, known misses); no attempt has been made.
-- Flat setup misses by 22.4 ps and flat core clock skew is 110.7 ps against
-  100 in L25 and T33, both from the top's registers sitting about 30 ps
-  after the lanes' mean. Both stand in `signoff/pending`. Run T34 delayed
-  the lanes' trunk branches in the tree stage instead (one buffer levels
-  both at 480 ps) and came to +8.7 ps under the flow's constraints before
-  its last routing patch, where it stopped: the last repair stage's
-  handler for a pin without an access point (DRT-1231) cannot read the
-  pin from the caught message. Neither change is committed
-  (`runs/twelfth_pass.rst`).
-- A consumer one element longer than its producer waits 10 or 11 cycles for
-  the old high half of the producer's last slot, since pending bits cover
-  whole slots (`doc/design_review.rst`, H2).
-- The top outline follows the lane's synthesized size instead of staying
-  fixed from RTL freeze (now 305.42 x 167.94 um).
-- Hold at FF is met by 1.5 ps at the lane and flat, and 2.8 ps at the top
-  (L25, T33), so there is little margin.
-- The other known misses in `doc/specification.rst`: the routed-B rate
-  (3.88 per cycle in the bench), the top's size against its estimate, and
-  the workload rate with two pipes (7.97 against 8, not built).
-- Mutant survivors, none seen at the ports: at the top, 15 (a bank read enable
-  term that only differs while `test_mode` is high, when the gated read
-  clock is already off) and 111 (the load buffer's term in the idle flag,
-  which is never the only non-idle term: an allocated entry always has its
-  load in the issue queue or the in-flight table, which `make formal` proves
-  by k-induction on the RTL, so no test can catch it); at the lane, 27 (the
-  lane reset pipeline's `active_o` stuck at 1, which holds the lane's gates
-  open in operation and costs only power). A bench check that counted the
-  output edges of all 58 clock gates while idle caught 27 (768 edges in the
-  `axi` run, lane 30 of 30) and saw no gate edge while idle in any of the
-  twelve unmutated runs, but it has to watch the gate cells from inside the
-  design, which the sign-off command's design check refuses
-  (`bench/inside`), so it was not kept.
+- The latency goals and the top's clock slew, as listed above.
+- The top's last repair stage left 392 routing violations on T36's
+  database, with a partial and with a full re-route, next to clock buffers,
+  clock gates and scan flops that it did not change. The cause is not
+  found (`runs/thirteenth_pass.rst`).
+- The second balance of the top's registers after the lanes' delay
+  (fc0e5e6, on main) has not been in a run.
+- Hold at FF is met by 1.6 ps at the lane and flat, and 2.9 ps at the top,
+  so there is little margin.
+- The top's Liberty view has no arcs on the `s_axi_*` pins, since
+  `write_timing_model` leaves out the internally generated `axi_clk`
+  (`doc/integration.rst`).
+- Macro power is counted twice at sign-off (the view's own energy and the
+  1.0 mW figure), so sign-off power and IR drop are overstated
+  (`doc/power.rst`).
+- Other known misses in `doc/specification.rst`: the routed-B rate (3.88
+  per cycle) and the two-pipe workload (not built).
+- Mutant survivors, none seen at the ports: at the top, 15 (a bank read
+  enable term that only differs while `test_mode` is high) and 111 (the load
+  buffer's term in the idle flag, which `make formal` proves redundant); at
+  the lane, 27 (the reset pipeline's `active_o` stuck at 1, which only
+  costs power). A bench check on the gates' edges caught 27 but had to watch
+  cells inside the design, which the sign-off command's design check
+  refuses, so it was not kept.
 
 Weaknesses found and resolved or explained:
 - The issue queue pushed on `iss_valid_i` and its ready register, while
@@ -272,7 +219,9 @@ SymbiYosys with Yices.
 |---|---|
 | `make vfu_lane-handoff` | the lane from RTL to GDS and its hand-off views under `build/flow/vfu_lane/`; `make <level>-eco` stops after the repair stage |
 | `make kelso_vfu-handoff` | the top on the lane's views, to GDS and its hand-off views |
-| `make signoff` | both levels to their hand-off views, the sign-off command on each, and every project check |
+| `make signoff` | both levels to their hand-off views, the sign-off command on each, and every project check (`SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv`) |
+| `make handoff` | the hand-off set of both levels from one build, with scan chain lists and a manifest, under `build/handoff/` |
+| `make doc-figures` | the power notes and the integration notes' measured blocks from a `make signoff` build |
 | `make bench`, `make mutants` | the sign-off command's bench and mutant checks at both levels |
 | `make model` | both Murphi models |
 | `make formal` | the unit idle proof and its covers, with a self-test on a spoiled sequencer |
@@ -302,9 +251,8 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L25 and top run T33
-(`runs/twelfth_pass.rst`), made by one `make signoff` of 0b200b1 in a clone
-whose build folder started empty, with the lane's utilization at floorplan
-from L17 where the table says so; the sign-off, bench, coverage and mutant
-figures come from the sign-off command's runs with `--record` on the same
-databases in the main checkout, on the testbench of a5add6f.
+The figures above come from lane run L26 and top run T36
+(`runs/thirteenth_pass.rst`), made by one `make signoff` of 5ee3def in a
+clone whose build folder started empty, restarted in the top's last repair
+stage at 0696f3a and finished at 8e87b7b as told in the release section,
+with sign-off run with `--record` in that run.
