@@ -1643,7 +1643,7 @@ lane must still route on M1 to M6.
 
 The rules for the operand latencies add 193 flops to a lane: 256 pending bits
 for the second half of every slot and the two of ``chain_q``, less the 64 bits of
-the routed-B input register and its valid. At about 0.3 um\ :sup:`2` a flop that
+the routed-B input register and its valid. At about 0.3 um\ :sup:`2` a flop, that
 is about 60 um\ :sup:`2`, under one point of the lane's outline. Their logic is
 judged at the lane's synthesis.
 

@@ -85,4 +85,106 @@ not recover from.
 The stage now destroys every signal wire after such a stop and routes the
 whole design again on the global guides, and it stops the flow when its
 report still holds a violation (0696f3a). T36 was restarted from its 5_5
-database with that stage.
+database with that stage. It met the same stop on the same flop, routed all
+29,623 signal nets again, and came back to exactly 392 violations, where it
+stopped as written::
+
+    ECO: routing stopped on a pin without access point, all 29623 signal nets routed again
+    [INFO DRT-0199]   Number of violations = 8941.
+    [INFO DRT-0199]   Number of violations = 1663.
+    ...
+    [INFO DRT-0199]   Number of violations = 392.
+    Error: eco_slew.tcl, 423 ECO slew: detailed routing left 392 violations
+
+A full route that ends where the partial one did shows that the violations
+do not come from the retry but from the stage's own routing set-up on this
+database. The cells next to them are mostly the tree's BUFx12f clock
+buffers (350 of the cells that touch a violation box), clock gates (148)
+and scan flops (126), in the west column and the north strip above lanes 0
+and 1, and none of them was changed by the stage. The tree stage's routing
+(5_2) ended on the same layout with no violation. The stage runs
+``pin_access`` and a full global route of its own before it routes, which
+the routing stage does not; we have not yet found which of these settings
+the router reads differently, and T33 passed the same stage before the new
+trunk and delay buffers. This stays open.
+
+T36 was then finished without the stage: its fill, final report and views
+come from the 5_5 database (``make signoff FILL_SOURCE_kelso_vfu=5_5_eco_clocks
+SIGNOFF_RECORD=--record`` at 8e87b7b, which differs from 0696f3a only in
+documents, the hand-off scripts and the power split). The repeaters that
+the stage put on five long wires in the north strip (setup under the
+flow's constraints from -16.9 to +15.0 ps before routing) are therefore
+not in T36.
+
+Results of L26 and T36
+----------------------
+
+Sign-off ran with ``--record`` inside the same ``make signoff`` at 8e87b7b.
+The project's checks ran on the same final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - L25 and T33 (0b200b1, before)
+     - L26 and T36 (this pass)
+   * - Lane sign-off
+     - PASS, setup +5.6 ps, hold +1.5 ps
+     - PASS, setup +19.2 ps, hold +1.6 ps
+   * - Top sign-off, slack
+     - setup +14.1 ps, hold +2.8 ps
+     - setup +22.1 ps, hold +2.9 ps
+   * - Flat setup at SS
+     - -22.4 ps (37 endpoints)
+     - +8.9 ps
+   * - Flat hold at FF
+     - +1.5 ps
+     - +1.6 ps
+   * - Flat core clock insertion and skew
+     - 537.7 ps, 110.7 ps
+     - 548.8 ps, 69.6 ps
+   * - Top registers' mean, lanes' means
+     - 499.7 ps; 472.2, 450.3, 471.6, 470.4 ps
+     - 505.8 ps; 522.2, 519.0, 505.5, 504.6 ps
+   * - AXI clock insertion and skew
+     - 480.3 ps, 18.4 ps
+     - 491.6 ps, 18.4 ps
+   * - Idle and scalar power against full load
+     - 13.4%, 25.0%
+     - 13.4%, 24.9%
+   * - IR drop sum at 1.25 times (VDD, VSS)
+     - 1.20%, 1.17%
+     - 1.15%, 1.19%
+   * - Gated flops, SLVT share
+     - 99.0%, 24.4%
+     - 99.0%, 24.3%
+   * - Outline (lane, top)
+     - 7,589 um2; 305.42 x 167.94 um
+     - 7,763 um2; 308.88 x 169.02 um
+
+Every lane now arrives within 17.6 ps of the others, and the top's
+registers sit between them. Lanes 0 and 1 are about 15 ps later than lanes
+2 and 3; the leaf buffers removed T33's 20 ps step at lane 1, but the west
+branch is still the later one, which the stage's estimate on placement does
+not show. The top's sign-off fails on two items, both in ``signoff/pending``:
+
+- Clock slew at TT, 64.9 ps against 60, at 6 of 3,092 top register clock
+  pins below the leaf buffer ``clkbuf_4_6__f_core_clk_regs``. The last
+  repair stage enlarges exactly this buffer (``from BUFx12f_ASAP7_75t_SL to
+  BUFx16f_ASAP7_75t_SL, clock slew 64.9 ps`` in T36's first attempt), and
+  T36 was finished without that stage.
+- The latency goals: routed B 13 and the longer consumer 11 cycles against
+  8, and no figure for the accumulate goals, which the chaining run of this
+  commit does not measure. The later chaining run (f84b7f7) measures 18
+  cycles for the accumulate latency and 32 against 16 for its interval on
+  the same RTL.
+
+Not run or not settled in this pass:
+
+- The cause of the last repair stage's routing violations on T36's
+  database. T35 and T36 are the two cases, and T33, with the old trunk, did
+  not show it.
+- The second balance of the top's registers after the lanes' delay
+  (fc0e5e6) has not been in a run.
+- No run was made on the RTL of the specified latency change, which is not
+  written.
