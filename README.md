@@ -43,6 +43,24 @@ through all 74 chains and the four-state reset check. The hand-off views
 (`make handoff`), `doc/power.rst` and the measured blocks of
 `doc/integration.rst` come from this build.
 
+### Since release 1.0
+
+The main branch adds, after `v1.0`, work that no flow run has used yet:
+
+- The specification of the operand latency change (pending bits per half,
+  arithmetic after arithmetic ordered by the lanes, a chained routed B
+  operand through the register path in one cycle), the sequencer model
+  with the new rules (`make model`), and its review (`doc/design_review.rst`,
+  rows L1 to L4, three fixed in the text). The RTL is not written.
+- The chaining run holds every chained latency to 8 cycles and the
+  accumulate interval to 16 / MADD_PIPES, and measures the accumulate
+  cases. On the current RTL it fails on four bounds (routed B 13, longer
+  consumer 11, accumulate 18, interval 32), so the bench's chaining run
+  stands in `signoff/pending` at both levels until the change is built. It
+  also holds the model's counterexamples and the review's cases, which pass.
+- The top's tree stage balances its registers again after the lanes' delay
+  (fc0e5e6).
+
 ## Targets and results
 
 Figures come from L26 and T36 unless named otherwise. Sign-off figures are
