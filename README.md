@@ -56,7 +56,9 @@ The main branch adds, after `v1.0`, work that no flow run has used yet:
   accumulate interval to 16 / MADD_PIPES, and measures the accumulate
   cases. On the current RTL it fails on four bounds (routed B 13, longer
   consumer 11, accumulate 18, interval 32), so the bench's chaining run
-  stands in `signoff/pending` at both levels until the change is built. It
+  stands in `signoff/pending` at both levels until the change is built.
+  Coverage and mutants cannot run while that run fails, so on main they
+  stand pending too; both passed on release 1.0 (L26, T36). It
   also holds the model's counterexamples and the review's cases, which pass.
 - The top's tree stage balances its registers again after the lanes' delay
   (fc0e5e6).
