@@ -548,7 +548,9 @@ module vfu_sequencer
   assign lane_en_o = lane_en_q;
 
   // STATUS
+  // A word accepted at this edge is not in the queue until after it, so idle
+  // counts the acceptance too, and BIST cannot start with that word taken.
   assign busy_o = (|queue_valid_q) || (|valid_q) || pick_valid_q;
-  assign idle_o = !busy_o && !cpl_valid_q;
+  assign idle_o = !busy_o && !cpl_valid_q && !push;
 
 endmodule

@@ -10,7 +10,7 @@ cp -r rtl sim formal "$work/"
 # SPOILED COPY
 # The sequencer reports idle while loads are still in its in-flight table, so
 # an idle unit can meet an allocated buffer entry.
-sed -i 's/assign idle_o = !busy_o && !cpl_valid_q;/assign idle_o = !(|queue_valid_q) \&\& !pick_valid_q \&\& !cpl_valid_q;/' \
+sed -i 's/assign idle_o = !busy_o && !cpl_valid_q && !push;/assign idle_o = !(|queue_valid_q) \&\& !pick_valid_q \&\& !cpl_valid_q \&\& !push;/' \
   "$work/rtl/vfu_sequencer.sv"
 if cmp -s rtl/vfu_sequencer.sv "$work/rtl/vfu_sequencer.sv"; then
   echo "the line to spoil is no longer in the sequencer"
