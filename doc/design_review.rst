@@ -360,8 +360,8 @@ element goes into M1, as in the specification's latency tables.
      - high
      - The result word is valid in the cycle in which the second result of the
        slot arrives, and either half comes from the assembly register when its
-       element went first. Both are now in the specification (Bypass, Register
-       path budget).
+       element went first. Both are now in the specification (Operand latency
+       change, Rules and Budget of the chained transfer).
      - ``+test=chaining`` (``high_first_slot``: the three operations above,
        and the same pair followed by ``vmadd v27 = v9 * v25 + v10`` with routed
        ``vb``, pattern 0, ``vl`` 8, in both formats). Every bank write and a
@@ -390,7 +390,8 @@ element goes into M1, as in the specification's latency tables.
        path that ends at no S queue register or clock gate and is timed at the
        lane's placement. If it misses, ``chain_q`` is set only where the
        conditions hold whether or not the head leaves, at one cycle on the
-       beats that follow. Now in the specification (S engine and routed B).
+       beats that follow. Now in the specification (Operand latency change,
+       Chained transfer).
      - ``+test=chaining`` (``chain_into_empty_queue``: case (a), and
        ``held_load_beat_chain``: case (b) with beats 1 to 7 at once and beat
        0 offered 0 to 31 cycles after the consumer is accepted, both in both
@@ -413,8 +414,8 @@ element goes into M1, as in the specification's latency tables.
      - medium
      - A word with an empty mask counts until it leaves the result write queue,
        and an operation without active elements has its set edge one edge
-       after its promotion. Now in the specification (Arith engine, Pending
-       bits).
+       after its promotion. Now in the specification (Operand latency change,
+       Rules).
      - ``+test=chaining`` (``empty_mask_writer``: the two operations above,
        then ``vmadd v1 = v8 * v9 + v1`` (``vl`` 8), in both formats). The three
        must be done within 400 cycles, and the run's watchdog stands behind

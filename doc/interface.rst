@@ -562,7 +562,7 @@ edge.
    * - ``rd_valid_o``
      - out
      - 1
-     - S queue head valid, or a chained word offered (from registers)
+     - S queue head holds both halves (from registers)
    * - ``rd_ready_i``
      - in
      - 1
@@ -570,9 +570,7 @@ edge.
    * - ``rd_data_o``
      - out
      - 64
-     - S queue head, each half marked by ``chain_q`` taken instead from the
-       word that completes in the result register in this cycle (a
-       multiplexer with a register select)
+     - S queue head (register output)
    * - ``xb_valid_i``
      - in
      - 1
@@ -580,12 +578,14 @@ edge.
    * - ``xb_ready_o``
      - out
      - 1
-     - B collector has room after the coming edge (register output)
+     - the routed-B input register can take a word, counting the word it
+       holds against the B collector's room (register output)
    * - ``xb_data_i``
      - in
      - 64
-     - crossbar outputs ``2j`` (low) and ``2j+1`` (high), loaded into the B
-       collector at the edge that ends the cycle in which it is offered
+     - crossbar outputs ``2j`` (low) and ``2j+1`` (high), loaded into the
+       routed-B input register at the edge at which it transfers, and into the
+       B collector at the next edge
    * - ``lx_valid_o``
      - out
      - 1
@@ -703,10 +703,9 @@ Where requests meet
      - Never in flight together. The dispatch rules keep a load the only writer
        of its register.
    * - A read and a write of one row at one edge
-     - Never happens. A half is read from its bank only when its pending bit is
-       clear, and a slot is not read from its bank in a cycle in which a write
-       queue entry or the lane input register holds any half of it. The bank wrapper asserts this in
-       simulation.
+     - Never happens. A slot is read from its bank only when its pending bit is
+       clear or the slot is the reading operation's own ``vd``, which it reads
+       before it writes. The bank wrapper asserts this in simulation.
    * - Beat whose index was already received (duplicate)
      - Dropped and counted. The first copy is used.
    * - Beat index at or above ``ceil(vl / 8)``
@@ -766,10 +765,11 @@ Where requests meet
        writes or an in-flight store reads
      - It waits at the head of the issue queue until that operation is done
        (the specification's dispatch rules).
-   * - Two arithmetic operations on one register
-     - They dispatch back to back, and the lanes keep their writes and reads in
-       order. With one pipe an accumulate chain of 64-element operations
-       dispatches every 16 cycles.
+   * - An arithmetic operation that writes a register which an in-flight
+       arithmetic operation writes or reads
+     - The younger waits at the head of the issue queue until the older
+       completes (the specification's dispatch rules), so an operation of an
+       accumulate chain dispatches only after the one before it completes.
    * - Reserved opcode
      - Takes an in-flight entry, is done at dispatch and completes with no
        effect or flags.

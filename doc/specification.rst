@@ -49,7 +49,7 @@ their banks directly.
 A vector store and a crossbar-routed B operand both leave the lanes through
 their S reads. The register path takes one slot from the lanes that take part,
 permutes the eight elements and sends the result either to the store port, or
-back into every lane's B collector.
+back to every lane as its B operand.
 
 The macros sit behind the wrapper ``vfu_sram_64x64``, which also holds the BIST
 multiplexer. Clock gates sit behind ``vfu_clock_gate``, the kit's ICG cell with
@@ -385,111 +385,82 @@ the same stream has completed the current operation's last slot. A chained
 operation therefore never keeps the streams of the operation behind it from
 reading ahead.
 
-The operation in the next-op register becomes current (is promoted) at an edge
-at which both of these hold:
-
-* every stream A, B and C has left the current operation, so each stream it
-  uses has started on it;
-* no older arithmetic operation of this lane has a result word of the same
-  ``vd`` left to write. Such a word is in the issue queue (an older operation
-  with slots left to issue), in a pipe stage, in the assembly register, in the
-  result register or in the result write queue. A word that leaves the
-  result write queue at this edge no longer counts. A word with an empty mask
-  writes no bank, and it counts until it leaves the queue.
-
-The next operation enters the next-op register at the promoting edge. The
-second condition is new with the dispatch rules that let two arithmetic
-operations on one register be in flight together. It keeps the pending bits of
-a register to one writer at a time (see Pending bits). It does not hold the
-operation's streams or its pipe issue, which go on as before, so an
-accumulating operation still chains on its predecessor's results.
+The operation in the next-op register becomes current (is promoted) at the edge
+at which every stream A, B and C has left the current operation, so each stream
+it uses has started on it. The next operation can enter the next-op register at
+the promoting edge.
 
 Pending bits
 ------------
 
-Each lane holds two pending bits for every register slot, one for each half of
-the word (32 x 8 x 2). ``pending[v][p][h]`` set means that a write of half
-``h`` of slot ``(v, p)`` is still to come, so the bank does not hold that half
-for a reader.
+Each lane holds one pending bit for every register slot (32 x 8).
+``pending[v][p]`` set means that a write of slot ``(v, p)`` is still to come, so
+the bank does not hold the slot for a reader.
 
-* A load sets ``pending[vd][p][h]`` at the edge at which the lane accepts it,
-  directly from ``op_word_i``, for every half that holds an active element of
-  the load in this lane (``8p + 2j + h < vl``).
+* A load sets ``pending[vd][p]`` at the edge at which the lane accepts it,
+  directly from ``op_word_i``, for every slot that holds an active element of
+  the load in this lane (``p < nslots``).
 * An arithmetic operation sets its bits one edge after it becomes current, for
-  every half that holds one of its active elements in this lane.
-* A bank write of ``(v, p)``, by a result word or a load word, clears the bits of
-  the halves in its mask. A set and a clear of one bit at one edge never belong
-  to the same writer, and the set wins.
+  every slot that holds one of its active elements in this lane. A routed-B
+  lane without an active element sets none.
+* A bank write of ``(v, p)``, by a result word or a load word, clears the bit,
+  whether its mask holds one half or both. A set and a clear of one bit at one
+  edge never belong to the same writer, and the set wins.
 
-The bits of one register belong to one writer at a time. The dispatch rules keep
-a load the only writer of its register in flight. Two arithmetic operations on
-one register can be in flight together, but the younger one is promoted only
-once the older one has written its last word of that register, so its bits are
-set only after every bit of the older one has cleared. One bit for each half is
-therefore enough, and a set bit always stands for the youngest writer that has
-set bits.
-
-A result word is written only at an edge after the one that set its
-operation's bits. For an operation with no active element in the lane, which
-sets no bit, that edge is still the one after its promotion. Without this rule the first word of an operation promoted
-late could reach its bank before its bits are set, and the set would then leave
-a bit that no write clears. The word waits at the head of the result write
-queue, at most two edges after the older operation's last word of the
-register is written.
+The bits of one register belong to one writer at a time, because the dispatch
+rules keep at most one writer of a register in flight (see In-flight table and
+dispatch). An operation's first slot goes into a pipe no earlier than the edge
+after its bits are set, and its first result is complete seven cycles later, so
+no word is written before its bits are set.
 
 A load's first word may reach the lane input register at the same edge as its
 operation, never earlier, or its bank write could come at or before the set
 and leave the bit set. The top sends it one edge later at the earliest, since a
 beat goes to the crossbar only in the cycle after its load dispatches.
 
-A stream waits on the pending bits of every register it reads, with one
-exception. Once its operation is current, a stream does not wait on the bits of
-its own operation's ``vd``. From that edge on no older writer of ``vd`` has a
-word left, so a set bit there stands for the operation's own write, which comes
-after its reads. Before that edge the bits may belong to an older arithmetic
-operation that writes the same register, and the stream waits on them as on any
-other register. This is what orders an accumulate chain (``vd`` equal to
-``vc``): each operation reads its predecessor's results through the bypass or,
-once they are written, from the bank. The S reads of a routed-B operation follow
-the same rule for its ``vb``.
+A stream waits on the pending bits of every register it reads, except its own
+operation's ``vd``. The dispatch rules keep every other writer of that register
+out of flight, so a set bit there can only be the operation's own, whose writes
+come after its reads. The S reads of a routed-B operation follow the same rule
+where its ``vb`` is its ``vd``.
 
 An older operation that reads a register never waits on the bits of a younger
-writer of it, because the younger operation is promoted only after every stream
-has left the older operation's last slot.
+writer of it, because the dispatch rules hold the younger writer at the top
+while the older reader is in flight.
 
 Operand streams and collectors
 ------------------------------
 
 Streams A, B and C (only those the current operation uses) each walk slots 0 to
 ``nslots - 1``, and the S stream walks the slots of a store or a routed-B
-operation. On each slot a stream needs the halves that hold active elements of
-its operation in this lane. The S stream needs both halves of every slot, since
-the register path can move any element of a beat to any place, and so does a
-stream on a slot with no active element in this lane.
+operation. A stream needs the whole word of every slot, except that on its last
+slot a low half alone is enough where only the low element there is active. The
+S stream always needs the whole word, since the register path can move any
+element of a beat to any place.
 
-A stream fills one collector entry per slot, half by half, and stays on the slot
-until the entry holds every half it needs. In each cycle, for its slot
-``(v, p)``:
+A stream fills one collector entry per slot and stays on the slot until the
+entry holds what it needs. In each cycle, for its slot ``(v, p)``:
 
-* It takes every needed half that is missing from the entry from a bypass source
-  that holds that half of ``(v, p)`` in this cycle. The halves load into the
-  entry at the end of the cycle.
-* If no entry of the result write queue and not the lane input register holds
-  any half of ``(v, p)`` in this cycle, it may request a bank read of the
-  slot. The read brings every missing needed half
-  whose pending bit is clear in this cycle (subject to the own-register rule
-  above), and those halves land in the entry at the end of the next cycle.
-* The entry is made the first time the stream takes or reads a half for the
-  slot, and the stream moves to the next slot in the cycle in which the last
-  missing half is taken from a source or requested from the bank.
+* If a bypass source holds what the slot needs, the stream takes it, and the
+  entry loads at the end of the cycle.
+* Where the slot needs the whole word and a source holds its low half alone (the
+  early low result of one pipe, or the word of a producer whose high element is
+  inactive there), streams A, B and C take the low half, so that the low element
+  can issue, and stay on the slot until the whole word comes from a source or
+  from the bank. The S stream and a B stream that takes routed words never take
+  a half alone.
+* Otherwise, once the slot's pending bit is clear (subject to the own-register
+  rule above), the stream requests a bank read of the slot. The read brings the
+  whole word, which lands in the entry at the end of the next cycle.
 
-A slot is not read from its bank in a cycle in which a write queue entry or the
-lane input register holds any half of it, because those are the words that can
-be written at the end of the cycle, and a bank must never read a row at the
-edge that writes it. With one bit per
-half a half can be readable while the other is not (the old high half of a slot
-whose writer writes the low half alone, for example), and this rule keeps such
-a read off the edge that writes the other half.
+A stream moves to the next slot in the cycle in which it takes the rest of the
+slot from a source or its bank read is granted.
+
+A slot is never read from its bank at the edge that writes it. Every word in the
+result write queue or the lane input register that writes a bank has its slot's
+pending bit set until the edge that writes it, so no stream requests a read of
+that slot in the cycle that ends with the write. A stream that reads its own
+operation's ``vd`` reads each slot before the operation writes it.
 
 A stream starts on the next operation in the cycle in which it completes the
 current one's last slot and reads its first slot in the next cycle, so a stream
@@ -499,14 +470,13 @@ words from the register path (see S engine and routed B).
 Worked case (a consumer one element longer than its producer). Producer
 ``vmadd v24`` with ``vl`` 7 writes the low half of slot 0 in lane 3 (element 6)
 and leaves the high half (element 7). The consumer ``vmadd v25 = v24 * v5 + v6``
-with ``vl`` 8 needs both halves there. Its stream A finds the high bit of
-``(v24, 0)`` clear and reads that half from the bank as soon as it reaches the
-slot, long before the result. The low half comes from the result register in the
-cycle in which the producer's result is complete. With one pipe the consumer's
-high element goes into the pipe as soon as its high halves are present (see
-below), and its low element a cycle after the low half arrives. Lanes 0 to 2
-chain as for equal lengths, so the consumer takes 8 cycles after its producer,
-against 10 with one bit per slot (11 from a producer of one element).
+with ``vl`` 8 needs both halves there. Its stream A takes the low half from the
+result register in the cycle in which the producer's word is complete, and the
+consumer's low element goes into the pipe at the end of the next cycle. The high half is
+the register's old contents, but the slot's pending bit stands for the whole
+slot, so the stream waits for the producer's bank write and then reads the word
+from the bank. Lanes 0 to 2 chain as for equal lengths, and lane 3 sets the
+consumer's latency (see Pipeline and latencies).
 
 Each bank has one read port and an arbiter that grants one read per cycle with
 the priority A, B, C, S. Two streams that name the same register at the same
@@ -517,17 +487,15 @@ collectors, so a conflict costs cycles but never a wrong slot.
 
 The collectors are queues of three entries for A, B, C and S, each entry with a
 present bit for each half, and the heads of A, B and C are the pipes' operand
-registers. A bank read lands only the halves that it was requested for, and a
-take from a source loads only the halves taken, so each half of an entry has
-its own load enable. Slot ``p`` issues when the heads it needs hold the halves
-of its active elements and the pipes are not held. With two pipes, pipe 0 takes
-the low element and pipe 1 the high element in one cycle. With one pipe, the
-pipe first takes the element whose half is present in every head it needs, the
-low one when both are, and the other element at the earliest in the next
-cycle. The first result waits in an assembly register until the second completes
-the word, and the pipe tag records which element came first. A slot whose high
-element is inactive issues once. A slot with no active
-element in this lane (a routed-B operation gives every lane
+registers. A take from a source loads the word and sets the present bits of the
+halves taken, and a bank read lands the whole word. Slot ``p`` issues when the
+heads it needs hold the halves of its active elements and the pipes are not
+held. With two pipes, pipe 0 takes the low element and pipe 1 the high element
+in one cycle. With one pipe, the pipe takes the low element once the low halves
+it needs are present, and the high element at the earliest in the next cycle.
+The low result waits in an assembly register until the high result completes
+the word. A slot whose high element is inactive issues once. A slot with no
+active element in this lane (a routed-B operation gives every lane
 ``ceil(vl / 8)`` slots) still passes the pipe, with an empty mask, and writes
 nothing.
 
@@ -537,12 +505,12 @@ Bypass
 The bypass sources are:
 
 * the result word, valid only in the cycle in which it is complete in the
-  result register (with one pipe, the cycle in which the second result of the
-  slot arrives, or its only one where the high element is inactive). Either
-  half comes from the assembly register when its element went first;
-* with one pipe, the low result of a slot whose high element is active and
-  follows it into the pipe, as a low half alone, valid only in the cycle in
-  which it is new in the result register;
+  result register (with one pipe, the cycle in which the high result of the
+  slot arrives, or the low one where the high element is inactive). With one
+  pipe its low half then comes from the assembly register;
+* with one pipe, the low result of a slot whose high element is active, as a
+  low half alone, valid only in the cycle in which it is new in the result
+  register;
 * every entry of the result write queue, valid while the entry is in the queue;
 * the lane input register, valid only in the cycle in which it holds a new load
   word.
@@ -554,13 +522,9 @@ The early low result holds the low half alone. Because every valid lasts only as
 is new or queued, a result left in a held register is never mistaken for
 current data.
 
-At most one source holds a slot that a stream looks up, and the lane ORs the
-matching sources' halves. Words of one slot from two arithmetic operations can be
-in flight together, but only after the younger operation has issued that slot,
-and no stream then looks the slot up. The younger operation's own streams have
-passed it, every older reader's streams had left their last slot before the
-younger operation's streams started, and a younger reader starts only after the
-younger writer is promoted, which waits for the older writer's last word.
+At most one source holds a slot that a stream looks up, since the dispatch rules
+keep one writer of a register in flight and a word is a source in one place at a
+time. The lane ORs the matching sources' halves.
 
 A stream finds every result either in a bypass source or, once its pending bit
 is clear, in the bank. Every result enters the result write queue in the cycle
@@ -582,13 +546,10 @@ that loses its write port stays in the queue and stays visible to the bypass.
 The lane raises ``hold_i`` on its pipes one edge early, once the queue will hold
 three or more entries after the coming edge, because a result already in the
 result register and one in the last stage may still arrive. No result is ever
-overwritten, and writes to one register stay in order, also between two
-arithmetic operations, because the lane issues their slots in order and the
-queue is first in, first out. A word leaves the queue only at an edge after the
-one that set its operation's pending bits (see Pending bits), and the entries
-behind it wait. A result and a load word never target the same row in one cycle,
-since the dispatch rules never put a load in flight with another writer of its
-register.
+overwritten, and writes stay in order, because the lane issues slots in order
+and the queue is first in, first out. A result and a load word never target the
+same row in one cycle, since the dispatch rules never put a load in flight with
+another writer of its register.
 
 Load words
 ----------
@@ -604,71 +565,21 @@ The S engine works in order over the stores and routed-B operations of this
 lane, from a job queue of two entries. Its S stream walks slots 0 to
 ``nslots - 1`` of ``vd`` (a store) or ``vb`` (a routed-B operation), under the
 same pending and bypass rules as the operand streams, and fills one S queue
-entry per slot with both halves. The S queue head drives ``rd_data_o``, and
-``rd_valid_o`` is high while the head holds both halves.
+entry per slot with the whole word. The S queue head drives ``rd_data_o``,
+``rd_valid_o`` is high while the head holds both halves, and ``rd_ready_i``
+pops the head.
 
 A routed-B operation goes to all four lanes, with ``nslots`` equal to
-``ceil(vl / 8)``. The B stream then takes its words from the register path
-instead of a bank, whole words only. The B collector takes ``xb_data_i`` at the
-edge that ends the cycle in which the register path offers it, with no register
-between the port and the collector. The entry that B fills next loads
-``xb_data_i`` at every edge while B takes routed words, and ``xb_valid_i`` only
-sets that entry's present bits and moves its count, so that ``xb_valid_i``
-reaches no register enable or clock gate. ``xb_ready_o`` is a register, high
-when the B collector will have room after the coming edge. A lane with no active
-element still makes the S reads that the crossbar needs, takes its ``xb`` words
-and writes nothing. It sets no pending bit.
-
-Chained transfer. A word that completes in the result register in this cycle can
-cross to the other lanes' B collectors in the same cycle, the crossbar's
-counterpart of the direct bypass. The lane offers it on ``rd_*`` when, in this
-cycle,
-
-* the S stream stays on slot ``(v, p)`` and its entry for that slot is at the
-  head of the S queue, or the S queue is empty;
-* the result register holds the word of ``(v, p)``, new in this cycle, that
-  completes it (with one pipe, its second element or its only one);
-* the result word holds every half that the entry is missing.
-
-The lane decides this at the edge before, from the tag of the element in the
-last pipe stage (the one that will complete the word, with the pipes not held)
-and from the S stream's slot and entry, into the register ``chain_q`` (one bit
-for each half). In the next cycle ``rd_data_o`` takes each half that ``chain_q``
-marks from the result word and the other halves from the S queue head, and
-``rd_valid_o`` is high, so both come from registers through one multiplexer.
-The S stream takes the word from the result register as from any bypass source.
-If the register path takes it at that edge (``rd_ready_i``), the stream moves on
-and the word leaves no S queue entry. Otherwise it stays in the S queue and
-crosses later from the head. ``rd_ready_i`` pops the S queue as before. Where
-the S queue is empty, the stream's take of the chained word and that pop
-cancel, so the queue stays empty and its count never goes below zero. The
-chained transfer adds no logic between ``rd_ready_i`` and the S queue's
-registers and clock gates, since that path is the tightest of the register path
-(see Register path budget).
-
-``chain_q`` must be set only when the conditions will hold in the next cycle,
-and which entry is then the head depends on whether the head leaves at the
-coming edge. The S stream may still stay on an older slot whose chained word is
-offered in the deciding cycle, or an older complete entry may be at the head,
-and both leave only with ``rd_ready_i``. ``chain_q`` therefore takes
-``rd_ready_i`` of the deciding cycle at its input. This path ends at
-``chain_q`` and at no S queue register or clock gate, and it is timed at the
-lane's placement. If it misses there, ``chain_q`` is set only where the
-conditions hold whether or not the head leaves, which costs one cycle on every
-beat that follows a beat taken in the deciding cycle. A ``chain_q`` set on the
-assumption that the head leaves would send the older entry's halves with the
-new word's halves as one beat.
-
-Worked case (one element). Producer ``vmadd v24`` with ``vl`` 1 writes the low
-half of slot 0 in lane 0. The consumer ``vmadd v25`` with ``vl`` 1 and routed
-``vb`` = ``v24`` reads beat 0 of ``v24`` in all four lanes. Lanes 1 to 3 read
-their words from the banks at once. Lane 0 reads the high half (element 1, not
-written by the producer) from its bank and waits for the low half. In the cycle
-in which the producer's result is complete, lane 0 offers the word made of the
-result's low half and the entry's high half, the register path takes the beat,
-and every lane's B collector loads its word. The consumer's element 0 goes into
-the pipe one cycle later, 8 cycles after the producer's element (13 with the S
-queue register, the input register and whole-word S reads).
+``ceil(vl / 8)``, and pushes its S job at the edge at which it enters the
+next-op register. The B stream then takes its words from the register path
+instead of a bank, whole words only. The lane's routed-B input register (64
+bits and a valid) takes ``xb_data_i`` at the edge at which ``xb_valid_i`` and
+``xb_ready_o`` are high, and the word enters the B collector at the next edge.
+``xb_ready_o`` is a register. It is high while the B stream takes routed words
+and the B collector, counting the word in the input register, will have room
+for one more after the coming edge. A lane with no active element still makes
+the S reads that the crossbar needs, takes its ``xb`` words and writes nothing.
+It sets no pending bit.
 
 Flags
 -----
@@ -785,16 +696,22 @@ until its last word is written and a store until its last beat is accepted.
    * - WAW, after a load
      - VMADD, VADD, VMUL
      - is a VLOAD of its ``vd``
+   * - WAW, arithmetic
+     - VMADD, VADD, VMUL
+     - is an arithmetic operation that writes its ``vd``
    * - WAR, load
      - VLOAD
      - is an arithmetic operation or a store that reads its ``vd``
    * - WAR, after a store
      - VMADD, VADD, VMUL
      - is a store of its ``vd``
+   * - WAR, arithmetic
+     - VMADD, VADD, VMUL
+     - is an arithmetic operation that reads its ``vd``
 
 An arithmetic operation reads ``va``, ``vb`` and ``vc`` (VMADD), ``va`` and
 ``vc`` (VADD) or ``va`` and ``vb`` (VMUL), routed or not. A store reads ``vd``.
-No rule holds one arithmetic operation for another. Stores wait for nothing.
+Stores and reserved opcodes wait for nothing.
 
 These rules keep every register's writes and reads in program order where the
 lanes alone would not. A load can write a register at any time, because its
@@ -804,25 +721,18 @@ operation that writes ``v1`` must wait for an older load to ``v1`` whose beats
 have not all come, or the late beats would replace its result. A store may be
 held by ``st_ready_i`` for any time, so no write of its register may pass it.
 
-Two arithmetic operations on one register need no rule, since every lane keeps
-them in order:
-
-* a lane takes arithmetic operations in dispatch order, issues their slots in
-  order and writes their results through the result write queue, which is first
-  in, first out, so writes of one register land in program order;
-* a younger operation is promoted only after every stream has left the older
-  one's last slot, and its pending bits are set only then, so an older reader
-  never waits on a younger writer's bits and a younger writer never writes
-  before an older reader has read;
-* a younger writer is promoted only once the older writer has written its last
-  word of the register, and until then its own streams wait on the older
-  writer's bits, so it reads the older writer's results.
+Two arithmetic operations on one register are kept apart at the top as well. A
+lane holds one pending bit per slot and promotes an operation as soon as the
+streams have left the one before it, so the bank writes of an older writer would
+clear the bits of a younger writer of the same register, and its readers would
+take the older value. The younger operation therefore waits at the head of the
+issue queue until the older one completes, and so does an arithmetic operation
+whose ``vd`` an older arithmetic operation in flight still reads.
 
 An accumulate chain (one ``vd`` written op after op, as in
-``vmadd v1 = v2 * v3 + v1``) therefore dispatches one operation behind the other
-and chains through the bypass like a dependent operation. With one pipe a
-64-element chain issues an operation every 16 cycles, the rate of independent
-operations (see Pipeline and latencies).
+``vmadd v1 = v2 * v3 + v1``) therefore dispatches each operation only once the
+one before it has completed, and it does not chain through the bypass (see
+Pipeline and latencies, Accumulate chains).
 
 RAW is not checked at the top. A consumer dispatches right behind its producer,
 and the lanes' pending bits and bypass order its reads (chaining).
@@ -954,8 +864,8 @@ pattern, not only a permutation, is allowed, so a pattern can also broadcast.
   with ``lw_mask_i`` marking the active halves.
 * Register path. The four lanes' ``rd`` words for one slot are ``in`` (lane
   ``j`` supplies ``in[2j]`` and ``in[2j+1]``). ``out`` goes to the store port,
-  or on ``xb_*`` into every lane's B collector in the same cycle, unregistered
-  from the lanes' S queue heads and result registers to the collectors.
+  or on ``xb_*`` into every lane's routed-B input register in the same cycle,
+  unregistered from the lanes' S queue heads to those registers.
 
 The register path serves stores and routed-B operations in dispatch order, all
 beats of one operation before the next, one beat per cycle. A store beat takes
@@ -1064,180 +974,94 @@ With one pipe a 64-element operation issues its eight slots in 16 cycles, and a
 dependent operation chained right behind it needs slot 0 eight cycles after the
 bypass delivers it. With two pipes the slots issue in 8 cycles, and the
 dependent needs slot 0 exactly when the bypass delivers it. In both cases the
-chained operation loses no cycle, and a 64-element VMADD issues every
+chained operation loses no cycle, and 64-element VMADDs issue every
 ``16 / MADD_PIPES`` cycles, which gives ``4 * MADD_PIPES`` multiply-adds per
-cycle with loads streaming to other registers.
+cycle with loads streaming to other registers, as long as none writes a register
+that an arithmetic operation in flight writes or reads (see Accumulate chains).
 
 A consumer one element longer than its producer
 ------------------------------------------------
 
 The producer's last slot in the lane holding its last element has the low
 element alone, and the consumer needs the high half as well, which is the
-register's old contents. With a pending bit for each half that half is never
-pending, and the consumer's stream reads it from the bank as soon as it reaches
-the slot. The case of one element (producer ``vl`` 1, consumer ``vl`` 2, lane 0
-only) is the tightest, since no other lane issues a full slot after it. Cycle
-``t`` is the cycle at whose end the producer's element goes into M1.
+register's old contents. The slot's pending bit covers both halves, so the
+consumer's stream takes the low half from the bypass and waits for the
+producer's bank write before it reads the whole word from the bank. The case of
+one element (producer ``vl`` 1, consumer ``vl`` 2, lane 0 only) is the
+tightest, since no other lane issues a full slot after it. Cycle ``t`` is the
+cycle at whose end the producer's element goes into M1, and each step assumes
+that no load word takes the bank.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Step
-   * - before ``t+7``
-     - The consumer's entries of A (high half of ``(v24, 0)`` from the bank), B
-       and C are at the heads with their high halves. With one pipe the
-       consumer's high element goes into M1 in the first cycle after ``t``
-       in which the lane issues
    * - ``t+7``
      - Producer's word (low half alone) complete in the result register. The
-       bypass loads the low half into the consumer's entry at the end
+       consumer's stream A takes the low half at the end
    * - ``t+8``
-     - The consumer's low element goes into M1 at the end
+     - The consumer's low element goes into M1 at the end. The producer's word
+       is written to its bank at the end
+   * - ``t+9``
+     - Pending bit clear, bank read of ``(v24, 0)`` issued
+   * - ``t+10``
+     - The word lands in the consumer's entry at the end
+   * - ``t+11``
+     - The consumer's high element goes into M1 at the end
 
-The consumer's last element goes in 8 cycles after the producer's. Where the
-producer has a full slot in another lane (``vl`` 3 and 7), that lane chains as
-for equal lengths, also in 8 cycles. With two pipes both elements go in at the
-end of ``t+8``.
+The consumer's last element goes in 11 cycles after the producer's. Where the
+producer has a full slot in another lane (``vl`` 3 and 7), its last element goes
+in a cycle after the lone one, and the consumer takes 10 cycles. With two pipes
+both elements go in at the end of ``t+11``.
 
 Accumulate chains
 -----------------
 
-A one-slot pair (a producer of ``v1`` and ``vmadd v1 = v2 * v3 + v1`` right
-behind it) chains like any dependent operand. The consumer dispatches in the
-next cycle, its stream C waits on the producer's bits of ``v1`` because the
-consumer is not yet promoted, and it takes the low half from the result register
-in ``t+6`` and the word in ``t+7`` (a lone element's word in ``t+7``). Its last element goes in at the end of
-``t+8``, 8 cycles after the producer's. The consumer is promoted at the edge
-that writes the producer's word (the end of ``t+8`` at the earliest) and sets
-its bits one edge later, well before its own word is complete in ``t+15``.
+An accumulating consumer (a producer of ``v1`` and ``vmadd v1 = v2 * v3 + v1``
+right behind it) does not chain. The WAW rule for arithmetic holds it at the
+head of the issue queue until the producer completes, which comes after the
+producer's last bank write, the lanes' reports and the completion stage. It then
+dispatches and reads ``v1`` from the bank.
 
-A chain of 64-element accumulating VMADDs with one pipe runs as follows. Cycle
-``s`` is the cycle at whose end operation N's slot 0 low element goes into M1.
-Each step assumes that no load word takes the bank of a result.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Step
-   * - ``s`` to ``s+15``
-     - N issues slot ``p`` at the end of ``s+2p`` (low) and ``s+2p+1`` (high)
-   * - ``s+2p+8``
-     - N's word of slot ``p`` complete. It is written at the end of ``s+2p+9``
-   * - about ``s+13``
-     - N's streams have left slot 7 and N+1's streams start. N+1's stream C waits
-       on N's bits of ``v1`` and reads slot ``p`` from the bank once N has
-       written it, or takes it from the bypass
-   * - ``s+16`` to ``s+31``
-     - N+1 issues its slots, one element per cycle
-   * - ``s+23``
-     - N's last word written at the end. N+1 is promoted at the same edge and
-       N+2 enters the next-op register
-   * - ``s+24``
-     - N+1's pending bits set at the end. N+1's slot 0 word is complete and is
-       written at the end of ``s+25``, the first edge after the set
-   * - about ``s+27``
-     - N+1's streams have left slot 7 and N+2's streams start
-   * - ``s+32``
-     - N+2 issues its slot 0
-
-An operation of the chain thus issues every 16 cycles, as independent
-operations do, and dispatches at that rate. N+2 starts 5 cycles before it needs
-to, so a result that waits up to 5 cycles for its bank behind load words costs
-nothing.
-
-With two pipes, which are not built, the next operation enters the next-op
-register only when the one ahead of it is promoted, 8 cycles after that one's
-predecessor issued its last slot, and its streams then need 4 cycles to reach
-the pipes. The chain then issues an operation after 8 and 11 cycles in turn,
-9.5 on average, against 8.
+A chain of 64-element accumulating VMADDs therefore dispatches each operation
+only after the one before it completes, instead of every ``16 / MADD_PIPES``
+cycles. The measured figures are in Known misses and weaknesses.
 
 Routed B
 --------
 
-A chained routed B operand crosses from the producer lanes' result registers to
-the consumer lanes' B collectors in one cycle (see S engine and routed B).
-Cycle ``t`` is the cycle at whose end the producer slot's last element goes
-into M1.
+A routed B operand passes the S queue of every producer lane and the routed-B
+input register of every consumer lane (see S engine and routed B). Cycle ``t``
+is the cycle at whose end the producer slot's last element goes into M1.
 
 .. list-table:: Chained routed B
    :header-rows: 1
 
    * - Cycle
      - Step
-   * - ``t+6``
-     - With one pipe the low result is new in the result register, and each
-       producer lane's S stream takes it into its S queue entry at the end. The
-       high element is in the last pipe stage, and the lane sets ``chain_q``
-       for the high half at the end
    * - ``t+7``
-     - Word complete. Each producer lane shows its entry with the result's high
-       half on ``rd_data_o`` and ``rd_valid_o`` high. The register path takes
-       the beat when every lane shows ``rd_valid_o`` and ``xb_ready_o``, and
-       every lane's B collector loads its word at the end
+     - Word complete in the result register. Each producer lane's S stream
+       takes it into its S queue entry at the end
    * - ``t+8``
+     - Each producer lane shows the entry on ``rd_data_o`` with ``rd_valid_o``
+       high. The register path takes the beat when every lane shows
+       ``rd_valid_o`` and ``xb_ready_o``, and every lane's routed-B input
+       register loads its word at the end
+   * - ``t+9``
+     - The word enters the B collector at the end
+   * - ``t+10``
      - Routed B operand at its collector head. The consumer's first element
        goes into M1 at the end
-   * - ``t+9``
+   * - ``t+11``
      - With one pipe, the consumer's second element goes into M1 at the end
 
-With one pipe the consumer's last element thus goes in 9 cycles after the
-producer's where the consumer's slot has two active elements in a lane, and 8
-cycles after it where it has one. With two pipes it takes 8 cycles. This removes
-the S queue register and the lanes' routed-B input register from the path, each
-of which added a cycle (11 and 13 cycles in the RTL of 0b200b1).
-
-With one pipe no path through the crossbar reaches 8 cycles for every pattern.
-A consumer lane can take two elements that were both high elements in the
-producer's lanes, and with one pipe those results complete together, 7 cycles
-after the producer's last element. The lane's one pipe then takes them in two
-consecutive cycles, and the second goes in 9 cycles after the producer's last
-element however early the crossbar delivers. Sending the low results a cycle
-ahead of their words would reach 8 only for consumer slots that take at most one
-such high element, so it is not planned.
-
-Figures of the chaining run
----------------------------
-
-The chaining run measures each latency at the ports. It issues a producer and
-its consumer back to back, each with one slot in every lane that takes part,
-so that both take the same cycles from their operand registers to completion.
-The gap between the two completions is then the cycles from the producer's
-operand registers to the consumer's. Each figure is the worst over lengths of
-1, 2 and 8 elements in both formats, except that the longer consumer takes
-producers of 1, 3 and 7 elements, and the accumulate interval is the gap between
-completions in a chain of 64-element accumulating VMADDs. The specification's
-limit for each latency is 8 cycles, and for the accumulate interval
-``16 / MADD_PIPES`` cycles.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``FIGURE``
-     - RTL of 0b200b1
-     - Planned, one pipe
-     - Planned, two pipes
-   * - ``chained_operand_latency`` (A, B, C)
-     - 8
-     - 8
-     - 8
-   * - ``chained_routed_b_latency``
-     - 13 (11 from a full slot)
-     - 9 (8 with one active element in the consumer's slot)
-     - 8
-   * - ``chained_longer_consumer_latency``
-     - 11
-     - 8
-     - 8
-   * - ``chained_accumulate_latency``
-     - 18 (17 from a lone element)
-     - 8
-     - 8
-   * - ``chained_accumulate_dispatch_interval``
-     - 32
-     - 16
-     - 11 (8 and 11 in turn)
+With one pipe the consumer's last element thus goes in 11 cycles after the
+producer's from a producer slot with two active elements, and with two pipes
+10. The S stream takes whole words only, so from a producer slot with one
+active element it waits for the bank write, the pending bit and a bank read,
+which puts the consumer's element in 13 cycles after the producer's with either
+number of pipes.
 
 Loads
 -----
@@ -1470,25 +1294,22 @@ Timing margins
   collector's setup. The macro has a typical view only, so this margin is an
   estimate.
 * The register path crosses both levels in one cycle, from a lane's S queue
-  head or result register through ``rd_*``, the top's crossbar and ``xb_*`` into
-  every lane's B collector. This is the longest path between partitions, and
-  the next section splits it.
+  head through ``rd_*``, the top's take decision and crossbar and ``xb_*`` into
+  every lane's routed-B input register. This is the longest path between
+  partitions (see Register path).
 
-Register path budget
---------------------
+Register path
+-------------
 
-The chained transfer removes the registers at both ends of the old register
-path, so the path runs from a register in the launching lane to the B collector
-in every lane. The budgets below count from each lane's mean clock arrival, as
-the lane constraints do, and share the 1,141 ps that the period leaves after
-35 ps of setup uncertainty. They are derived from the place-and-route of the
-RTL of 0b200b1 in runs L25 and T33 (the make signoff of 0b200b1), analysed at SS
-(0.63 V, 100 C) and FF, and from the floorplan: lanes 62.64 um wide in a row
-with 10 um channels, every lane pin on the lane's north edge, and the crossbar
-in four slices in the north strip, one above each lane. A word from lane 0 to
-lane 3 crosses about 220 um. The top's share also carries the difference
-between two lanes' mean clock arrivals, 17 ps between the lane clock pins in
-T33.
+The figures below come from the place-and-route of the RTL of 0b200b1, whose
+lanes and register path are those of today, in runs L25 and T33 (the make
+signoff of 0b200b1), analysed at SS (0.63 V, 100 C) and FF. Budgets count from
+each lane's mean clock arrival, as the lane constraints do. The lanes stand
+62.64 um wide in a row with 10 um channels, every lane pin is on the lane's
+north edge, and the crossbar stands in four slices in the north strip, one above
+each lane, so a word from lane 0 to lane 3 crosses about 220 um. The top's share
+also carries the difference between two lanes' mean clock arrivals, 17 ps
+between the lane clock pins in T33.
 
 .. list-table:: Measured on the routed databases (SS)
    :header-rows: 1
@@ -1520,66 +1341,6 @@ T33.
    * - FF, top crossbar and lane output
      - at least 63 ps through the crossbar, and ``rd_data_o`` at least 258 ps
        after the lane's clock pin
-
-The new lane output adds two multiplexers to the old path: the one pipe's choice
-between the assembly register and the result register for each half (either
-element of a slot can go first), and the chained multiplexer between the result
-word and the S queue head, whose select comes from ``chain_q``. The measured
-path from the S queue head spends 112 ps between its register and the pin over
-at most 14 um of wire, so the new output takes at least 94 ps of clock to
-output, 35 ps for each multiplexer and those 112 ps, which is 276 ps. The result
-register stands up to 51 um further from the pins, and at the 60 ps that a
-buffer and 65 um of wire are estimated to take, that adds about 45 ps, so we
-expect 276 to 320 ps. The multiplexers and the longer wire are estimates. The new lane input is the old input register's fill path
-without the register: 36 ps of input buffer, 210 ps to the entry and 22 ps of
-setup, 268 ps before any hold buffer. The raised early budget and the fill
-multiplexers delay the earliest data, so few hold buffers should remain on it.
-The top keeps the crossbar of today, 425 ps.
-
-.. list-table:: Planned split (SS, from the lanes' mean clock arrival)
-   :header-rows: 1
-
-   * - Part
-     - Budget
-     - Estimate or measure
-     - Lane constraint
-   * - Lane output, ``rd_data_o``
-     - 330 ps
-     - 276 to 320 ps
-     - output delay 811 ps (from 850)
-   * - Top, ``rd_data_o`` to ``xb_data_i``
-     - 480 ps
-     - 425 ps measured
-     - 
-   * - Lane input, ``xb_data_i`` into the B collector
-     - 331 ps
-     - 268 ps
-     - input delay 810 ps (from 880), early 50 ps (from 0)
-   * - Total
-     - 1,141 ps
-     - 969 to 1,013 ps
-     -
-
-``rd_valid_o``, ``xb_ready_o``, ``rd_ready_i`` and ``xb_valid_i`` keep their
-budgets (output 850 ps, input 700 ps). ``rd_valid_o`` gains one OR of two
-registers. The early budget of ``xb_data_i`` rises to 50 ps, as for ``lw_*``,
-since the crossbar alone gives at least 63 ps at FF. The top and the lane input
-keep more than 50 ps of margin. The lane output keeps 54 ps at 276 ps but only
-10 ps at 320 ps, and the path across both levels keeps 128 ps at the worst
-estimate, so we expect it to close at 850 MHz, with the lane output as the
-part at risk. The estimates of the multiplexers and the wire are not measured
-and must be judged at the lane's placement before routing.
-
-The path adds the register ``chain_q`` (two bits) and the multiplexers on
-``rd_data_o`` in each lane, and removes the routed-B input register (64 bits)
-and its valid. It adds no port. If the lane output misses at placement, the
-second attempt places a copy of the result word (64 bits) beside the ``rd_*``
-pins, loaded at the edge that sets ``chain_q``, so that ``rd_data_o`` leaves a
-register through one multiplexer as the S queue head does (about 240 ps). If the
-top misses, the third attempt places each lane's part of the permutation (the
-64 output bits that go to that lane) in the strip right above its ``xb_data_i``
-pins and each lane's gather above its ``rd_data_o`` pins, so that every word
-crosses the strip once.
 
 Floorplan
 =========
@@ -1640,12 +1401,6 @@ height is about twice the width, so that four lanes and their channels span the
 top's 2:1 outline. Scan flops, the clock tree and hold buffers then add 10 to
 15 points (the macro inputs alone need about five hold buffers each), and the
 lane must still route on M1 to M6.
-
-The rules for the operand latencies add 193 flops to a lane: 256 pending bits
-for the second half of every slot and the two of ``chain_q``, less the 64 bits of
-the routed-B input register and its valid. At about 0.3 um\ :sup:`2` a flop, that
-is about 60 um\ :sup:`2`, under one point of the lane's outline. Their logic is
-judged at the lane's synthesis.
 
 The banks stand two on each side edge, flush with it so that no short rows are
 left, with their pins facing the collectors in the middle. The pipes fill the
@@ -1748,23 +1503,300 @@ or below 28%. Power, IR drop and timing are judged at SS, 0.63 V and 100 C.
      - trunk tap 150 to 250 ps, then divider and tree
      - 714 ps
 
+Operand latency change (specified, not built)
+=============================================
+
+The RTL does not contain this change, and nothing in the sections above depends
+on it. It is specified so that the chained operand latencies can come within
+the limit of 8 cycles, and it was reviewed on this text alone (design review
+notes, Review of the operand latency rules). It changes the dispatch rules and
+the lane as follows.
+
+Rules
+-----
+
+* Dispatch. The two arithmetic rows (WAW, arithmetic and WAR, arithmetic) go,
+  so two arithmetic operations on one register dispatch back to back and the
+  lanes keep their writes and reads in order. Every other row stays.
+* Promotion takes a second condition. No older arithmetic operation of the lane
+  has a result word of the same ``vd`` left to write, in the issue queue (an
+  older operation with slots left to issue), a pipe stage, the assembly
+  register, the result register or the result write queue. A word that leaves
+  the result write queue at the promoting edge no longer counts. A word with an
+  empty mask writes no bank, and it counts until it leaves the queue. The
+  condition does not hold the operation's streams or its pipe issue, so an
+  accumulating operation still chains on its predecessor's results.
+* Pending bits cover each half of a slot (32 x 8 x 2). A load sets the bit of
+  every half that holds one of its active elements (``8p + 2j + h < vl``), an
+  arithmetic operation sets the bits of the halves of its active elements one
+  edge after it becomes current, and a bank write clears the bits of the halves
+  in its mask. Because a younger writer of a register is promoted only once the
+  older one has written its last word, its bits are set only after every bit of
+  the older one has cleared.
+* A result word is written only at an edge after the one that set its
+  operation's bits, and for an operation with no active element in the lane
+  after the edge after its promotion. The word waits at the head of the result
+  write queue for it, at most two edges after the older operation's last word of
+  the register is written. Without the rule the first word of an operation
+  promoted late could reach its bank before its bits are set, and the set would
+  leave a bit that no write clears.
+* A stream ignores the bits of its own operation's ``vd`` only once the
+  operation is current. Before that edge the bits may belong to an older writer
+  of the same register, and the stream waits on them. This orders an accumulate
+  chain, and the S reads of a routed-B operation follow the same rule for its
+  ``vb``.
+* A bank read brings the missing needed halves whose bits are clear. A slot is
+  not read from its bank in a cycle in which a write queue entry or the lane
+  input register holds any half of it, since one half can be readable while
+  the other is not.
+* With one pipe, the pipe first takes the element whose halves are present in
+  every head it needs (the low one when both are), and the pipe tag records
+  which element went first. The result word is valid in the cycle in which the
+  second result of the slot arrives, and either half comes from the assembly
+  register when its element went first.
+* Words of one slot from two arithmetic operations can be in flight together,
+  but only after the younger operation has issued that slot, when no stream
+  looks the slot up any more, so at most one bypass source still holds a slot
+  that a stream looks up.
+
+Chained transfer
+----------------
+
+The routed-B input register and its valid go. The B collector takes
+``xb_data_i`` at the edge that ends the cycle in which the register path offers
+it. The entry that B fills next loads ``xb_data_i`` at every edge while B takes
+routed words, and ``xb_valid_i`` only sets that entry's present bits and moves
+its count, so that ``xb_valid_i`` reaches no register enable or clock gate.
+``xb_ready_o`` is high when the B collector will have room after the coming
+edge.
+
+A word that completes in the result register in this cycle can cross to the
+other lanes' B collectors in the same cycle, the crossbar's counterpart of the
+direct bypass. The lane offers it on ``rd_*`` when, in this cycle,
+
+* the S stream stays on slot ``(v, p)`` and its entry for that slot is at the
+  head of the S queue, or the S queue is empty;
+* the result register holds the word of ``(v, p)``, new in this cycle, that
+  completes it (with one pipe, its second element or its only one);
+* the result word holds every half that the entry is missing.
+
+The lane decides this at the edge before, from the tag of the element in the
+last pipe stage (the one that will complete the word, with the pipes not held)
+and from the S stream's slot and entry, into the register ``chain_q`` (one bit
+for each half). In the next cycle ``rd_data_o`` takes each half that ``chain_q``
+marks from the result word and the other halves from the S queue head, and
+``rd_valid_o`` is high, so both come from registers through one multiplexer.
+The S stream takes the word from the result register as from any bypass source.
+If the register path takes it at that edge (``rd_ready_i``), the stream moves on
+and the word leaves no S queue entry. Otherwise it stays in the S queue and
+crosses later from the head. ``rd_ready_i`` pops the S queue as it does today.
+Where the S queue is empty, the stream's take of the chained word and that pop
+cancel, so the queue stays empty and its count never goes below zero. The
+chained transfer adds no logic between ``rd_ready_i`` and the S queue's
+registers and clock gates, since that path is the tightest of the register path
+(see Register path).
+
+``chain_q`` must be set only when the conditions will hold in the next cycle,
+and which entry is then the head depends on whether the head leaves at the
+coming edge. The S stream may still stay on an older slot whose chained word is
+offered in the deciding cycle, or an older complete entry may be at the head,
+and both leave only with ``rd_ready_i``. ``chain_q`` therefore takes
+``rd_ready_i`` of the deciding cycle at its input. This path ends at
+``chain_q`` and at no S queue register or clock gate, and it is timed at the
+lane's placement. If it misses there, ``chain_q`` is set only where the
+conditions hold whether or not the head leaves, which costs one cycle on every
+beat that follows a beat taken in the deciding cycle. A ``chain_q`` set on the
+assumption that the head leaves would send the older entry's halves with the
+new word's halves as one beat.
+
+Latencies with the change
+-------------------------
+
+Cycle ``t`` is the cycle at whose end the producer slot's last element goes
+into M1, as in Pipeline and latencies.
+
+* A consumer one element longer than its producer finds the high bit of the old
+  high half clear and reads that half from the bank as soon as it reaches the
+  slot. With one pipe its high element goes in first and its low element at the
+  end of ``t+8``, 8 cycles after the producer's.
+* An accumulating consumer dispatches in the next cycle, its stream C waits on
+  the producer's bits of ``v1`` because it is not yet promoted, and it takes
+  the low half from the result register in ``t+6`` and the word in ``t+7``. Its
+  last element goes in at the end of ``t+8``. It is promoted at the edge that
+  writes the producer's word and sets its bits one edge later, well before its
+  own word is complete in ``t+15``.
+* A chained routed B operand crosses in ``t+7``. With one pipe the low result is
+  taken into the S queue entry in ``t+6`` and ``chain_q`` is set for the high
+  half at the end of ``t+6``. Every lane's B collector loads its word at the
+  end of ``t+7``, and the consumer's first element goes in at the end of
+  ``t+8`` and, with one pipe, its second at the end of ``t+9``.
+
+In a chain of 64-element accumulating VMADDs with one pipe, where ``s`` is the
+cycle at whose end operation N's slot 0 low element goes into M1 and no load
+word takes the bank of a result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``s`` to ``s+15``
+     - N issues slot ``p`` at the end of ``s+2p`` (low) and ``s+2p+1`` (high)
+   * - ``s+2p+8``
+     - N's word of slot ``p`` complete. It is written at the end of ``s+2p+9``
+   * - about ``s+13``
+     - N's streams have left slot 7 and N+1's streams start. N+1's stream C waits
+       on N's bits of ``v1`` and reads slot ``p`` from the bank once N has
+       written it, or takes it from the bypass
+   * - ``s+16`` to ``s+31``
+     - N+1 issues its slots, one element per cycle
+   * - ``s+23``
+     - N's last word written at the end. N+1 is promoted at the same edge and
+       N+2 enters the next-op register
+   * - ``s+24``
+     - N+1's pending bits set at the end. N+1's slot 0 word is complete and is
+       written at the end of ``s+25``, the first edge after the set
+   * - about ``s+27``
+     - N+1's streams have left slot 7 and N+2's streams start
+   * - ``s+32``
+     - N+2 issues its slot 0
+
+An operation of the chain thus issues every 16 cycles, as independent
+operations do. N+2 starts 5 cycles before it needs to, so a result that waits
+up to 5 cycles for its bank behind load words costs nothing.
+
+.. list-table:: Figures of the chaining run with the change, by reasoning
+   :header-rows: 1
+
+   * - ``FIGURE``
+     - One pipe
+     - Two pipes
+   * - ``chained_operand_latency`` (A, B, C)
+     - 8
+     - 8
+   * - ``chained_routed_b_latency``
+     - 9 (8 with one active element in the consumer's slot)
+     - 8
+   * - ``chained_longer_consumer_latency``
+     - 8
+     - 8
+   * - ``chained_accumulate_latency``
+     - 8
+     - 8
+   * - ``chained_accumulate_dispatch_interval``
+     - 16
+     - 11 (8 and 11 in turn)
+
+The change leaves two misses:
+
+* With one pipe a chained routed B operand takes 9 cycles where the consumer's
+  slot has two active elements in a lane, one over the limit, and no path
+  through the crossbar reaches 8 for every pattern. A consumer lane can take
+  two elements that were both high elements in the producer's lanes, and with
+  one pipe those results complete together, 7 cycles after the producer's last
+  element. The lane's one pipe then takes them in two consecutive cycles, and
+  the second goes in 9 cycles after the producer's last element however early
+  the crossbar delivers. Sending the low results a cycle ahead of their words
+  would reach 8 only for consumer slots that take at most one such high
+  element, so it is not planned.
+* With two pipes the next operation of an accumulate chain enters the next-op
+  register only when the one ahead of it is promoted, 8 cycles after that one's
+  predecessor issued its last slot, and its streams then need 4 cycles to reach
+  the pipes. The chain then issues an operation after 8 and 11 cycles in turn,
+  9.5 on average, against 8.
+
+Budget of the chained transfer
+------------------------------
+
+The chained transfer removes the registers at both ends of the register path
+as built, so the path runs from a register in the launching lane to the B
+collector in every lane. The budgets count from each lane's mean clock arrival,
+as the lane constraints do, and share the 1,141 ps that the period leaves after
+35 ps of setup uncertainty. They are derived from the figures of runs L25 and
+T33 (see Register path) and from the floorplan.
+
+The lane output adds two multiplexers to the path as built: the one pipe's
+choice between the assembly register and the result register for each half
+(either element of a slot can go first), and the chained multiplexer between
+the result word and the S queue head, whose select comes from ``chain_q``. The
+measured path from the S queue head spends 112 ps between its register and the
+pin over at most 14 um of wire, so the new output takes at least 94 ps of clock
+to output, 35 ps for each multiplexer and those 112 ps, which is 276 ps. The
+result register stands up to 51 um further from the pins, and at the 60 ps that
+a buffer and 65 um of wire are estimated to take, that adds about 45 ps, so we
+expect 276 to 320 ps. The multiplexers and the longer wire are estimates. The
+new lane input is the routed-B input register's fill path without the register: 36 ps of
+input buffer, 210 ps to the entry and 22 ps of setup, 268 ps before any hold
+buffer. The raised early budget and the fill multiplexers delay the earliest
+data, so few hold buffers should remain on it. The top keeps its crossbar,
+425 ps.
+
+.. list-table:: Planned split (SS, from the lanes' mean clock arrival)
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Estimate or measure
+     - Lane constraint
+   * - Lane output, ``rd_data_o``
+     - 330 ps
+     - 276 to 320 ps
+     - output delay 811 ps (from 850)
+   * - Top, ``rd_data_o`` to ``xb_data_i``
+     - 480 ps
+     - 425 ps measured
+     - 
+   * - Lane input, ``xb_data_i`` into the B collector
+     - 331 ps
+     - 268 ps
+     - input delay 810 ps (from 880), early 50 ps (from 0)
+   * - Total
+     - 1,141 ps
+     - 969 to 1,013 ps
+     -
+
+``rd_valid_o``, ``xb_ready_o``, ``rd_ready_i`` and ``xb_valid_i`` keep their
+budgets (output 850 ps, input 700 ps). ``rd_valid_o`` gains one OR of two
+registers. The early budget of ``xb_data_i`` rises to 50 ps, as for ``lw_*``,
+since the crossbar alone gives at least 63 ps at FF. The top and the lane input
+keep more than 50 ps of margin. The lane output keeps 54 ps at 276 ps but only
+10 ps at 320 ps, and the path across both levels keeps 128 ps at the worst
+estimate, so we expect it to close at 850 MHz, with the lane output as the
+part at risk. The estimates of the multiplexers and the wire are not measured
+and must be judged at the lane's placement before routing.
+
+The path adds the register ``chain_q`` (two bits) and the multiplexers on
+``rd_data_o`` in each lane, and removes the routed-B input register (64 bits)
+and its valid. It adds no port. If the lane output misses at placement, the
+second attempt places a copy of the result word (64 bits) beside the ``rd_*``
+pins, loaded at the edge that sets ``chain_q``, so that ``rd_data_o`` leaves a
+register through one multiplexer as the S queue head does (about 240 ps). If the
+top misses, the third attempt places each lane's part of the permutation (the
+64 output bits that go to that lane) in the strip right above its ``xb_data_i``
+pins and each lane's gather above its ``rd_data_o`` pins, so that every word
+crosses the strip once.
+
+The change adds 193 flops to a lane: 256 pending bits for the second half of
+every slot and the two of ``chain_q``, less the 64 bits of the routed-B input
+register and its valid. At about 0.3 um\ :sup:`2` a flop, that is about
+60 um\ :sup:`2`, under one point of the lane's outline. Their logic is judged at
+the lane's synthesis.
+
 Known misses and weaknesses
 ===========================
 
-* A chained routed B operand misses the chained operand latency limit of 8
-  cycles by one with one pipe. The chained transfer of the register path gives
-  9 cycles where the consumer's slot has two active elements in a lane and 8
-  where it has one (see Pipeline and latencies). No path through the crossbar
-  does better with one pipe. The RTL of 0b200b1 gives 11 cycles from a full
-  slot and 13 from a slot with one active element.
-* The chained transfer is a path across both levels in one cycle. Its split is
-  estimated at 969 to 1,013 ps against 1,141 ps, and the lane output, with
-  10 ps of margin at its worst estimate, is the part at risk. The lane
-  output's multiplexers and wire and the lane input's fill path without a register are
-  estimates until the lane is placed (see Register path budget).
-* With ``MADD_PIPES`` set to 2, which is not built, an accumulate chain issues
-  an operation after 8 and 11 cycles in turn against 8, because an operation
-  enters the next-op register only when the one ahead of it is promoted.
+* The chained operand latency limit of 8 cycles is missed with one pipe, as
+  measured by the chaining run on the RTL of 0b200b1 (seeds 1 to 3). A routed B
+  operand takes 13 cycles (11 from a full slot), a consumer one element longer
+  11 (10 where the producer has more than one element) and an accumulating
+  consumer 18 (17 from a lone element), and an accumulate chain of 64-element
+  VMADDs dispatches every 32 cycles against 16. Direct operands take 8. The
+  causes are the pending bit for a whole slot, the S queue register and the
+  routed-B input register on the routed path, and the dispatch rules that hold
+  an arithmetic operation for another one on its register (see Pipeline and
+  latencies). The change that would remove them is specified but not built,
+  and with one pipe it would still leave a routed B operand at 9 cycles (see
+  Operand latency change).
 * With ``MADD_PIPES`` set to 2, the workload run measures 7.97 multiply-adds per
   cycle against 8 and fails that check. The other runs tried with two pipes
   (arithmetic, conflicts, chaining, scalar) pass.
@@ -1798,16 +1830,20 @@ Every operand, store read and routed read is checked against the version of its
 slot that program order gives, and every bank write against the order of the
 writes. The model also checks that no read meets a write of its row, that at
 most one bypass source holds a slot that a stream looks up, that no result is
-written before its operation's pending bits are set, that a load is the only
-writer of its register in flight, and that no state stalls with work left. Runs
-with each of the lane's rules for two arithmetic writers taken out stop on the
-fault that the rule prevents. The model leaves out:
+written before its operation's pending bits are set, that a register has at
+most one writer in flight, and that no state stalls with work left. It runs
+with the lane's rules as built and with the rules of the operand latency change
+(see Operand latency change), in which a load is the only writer of its
+register in flight. Runs with each of the change's rules for two arithmetic
+writers taken out, and with the rule that orders a store behind the next-op
+register taken out, stop on the fault that the rule prevents. The model leaves
+out:
 
-* the halves of a word: pending bits, takes and bank reads per half, and the
-  order of the two elements in one pipe;
+* the halves of a word: takes of a low half alone, the change's pending bits
+  and bank reads per half, and the order of the two elements in one pipe;
 * operand B, which behaves as C, and the other lanes. A routed operand reads
   its C through the S engine and reaches collector C through one staging
-  register, not through the chained transfer;
+  register, as the routed-B input register does;
 * more than two slots an operation, three registers, three operations in flight
   (four with one register) and two entries in the collectors and the S queue;
 * the pipe's depth (one stage stands for M1 to M6), the second write of the
