@@ -1797,12 +1797,18 @@ Known misses and weaknesses
   latencies). The change that would remove them is specified but not built,
   and with one pipe it would still leave a routed B operand at 9 cycles (see
   Operand latency change).
-* With ``MADD_PIPES`` set to 2, the workload run measures 7.97 multiply-adds per
-  cycle against 8 and fails that check. The other runs tried with two pipes
-  (arithmetic, conflicts, chaining, scalar) pass.
-* A routed-B operation issues its slots at about 81% of the rate of a direct
-  one, because the S reads that feed it lose bank arbitration to streams A and
-  C.
+* With ``MADD_PIPES`` set to 2, which is not built, the chaining run on the RTL
+  of 175d0c9 measures a routed B operand at 13 cycles, a consumer one element
+  longer at 11 and an accumulating consumer at 17, against 8, and an
+  accumulate interval of 24 cycles against 8. Two pipes therefore miss the
+  latency limits as one pipe does. The workload run measures 7.97 multiply-adds
+  per cycle against 8 and fails that check. The arithmetic, conflicts and
+  scalar runs pass with two pipes.
+* Routed-B VMADDs lose rate to direct ones where the pipes leave no slack,
+  because the S reads that feed them lose bank arbitration to streams A and C.
+  With loads streaming, the conflicts run on the RTL of 175d0c9 measures 4.0
+  multiply-adds per cycle with one pipe, the rate of direct VMADDs, and 6.4
+  with two pipes, 80% of the direct rate of 8.
 * ``ld_ready_o`` also falls for a cycle after a beat is taken that will go
   straight while the beat after it is buffered. On beats returned in random
   order this costs load-port throughput, about 11% more cycles than without
