@@ -1066,20 +1066,12 @@ number of pipes.
 Loads
 -----
 
-The bench measures every beat from its start cycle to the cycle at whose end its
+A beat's latency counts from its start cycle to the cycle at whose end its
 words are written to the banks, both counted. The start cycle is the latest of
 the cycle in which the beat is on the port, the cycle in which the previous beat
-of its load crosses to the lanes, and, for beat 0, the cycle after its load
-dispatches. A beat that goes straight through takes exactly 3 cycles. Any beat
-takes at most 6 cycles plus one for every beat of another load that crosses
-between its start cycle and its own crossing.
-
-The allowance is needed because the crossbar carries one beat per cycle. To
-take 6 cycles at most, a beat has to cross no later than the fourth cycle after
-its start cycle, so every load with beats waiting in the buffer needs one
-crossing in every four cycles. Without the allowance no drain order can keep
-the limit once five or more dispatched loads have beats left in the buffer at
-once.
+of its load crosses to the lanes, and, for beat 0, the cycle that begins at the
+edge at which its load dispatches. A beat that goes straight through takes
+exactly 3 cycles. Every beat, beat 0 included, must take at most 6 cycles.
 
 .. list-table:: Beat straight through (cycle ``c`` on the port)
    :header-rows: 1
@@ -1111,12 +1103,10 @@ once.
 The table holds when no other load is read first. With several loads under way,
 a beat waits one cycle for each read of another load ahead of it in turn, and a
 new load's beat 0 waits until no load under way has a deliverable beat. Both
-waits are other loads' crossings and fall under the allowance. A port beat never
+waits are other loads' crossings, and with enough loads in the buffer they take
+a beat past the limit (see Known misses and weaknesses). A port beat never
 waits for the crossbar, since no buffer read meets it (see Draining). The load
 word wins its bank's write port, so a bank conflict adds nothing.
-
-In the bench's runs the worst in-order beat took 3 cycles and the worst
-buffered beat 4, counted from the cycle in which its predecessor crossed.
 
 Resets
 ======
@@ -1815,9 +1805,18 @@ Known misses and weaknesses
   that lookahead in a module-level check of 3,000 loads per seed. A stale beat
   whose entry and index match costs a cycle as well, since the epoch is not
   decoded.
-* The bench checks buffered beats against 6 cycles with no allowance for other
-  loads' beats, which is stricter than the specification's limit. The check
-  passes, so the bench does not reach traffic that needs the allowance.
+* Load data misses the limit of 6 cycles once five or more dispatched loads
+  have beats in the buffer at once. The crossbar carries one beat per cycle,
+  and a beat must cross no later than the fourth cycle after its start cycle,
+  so every such load would need one crossing in every four cycles, and no drain
+  order keeps the limit. The case is VLOAD A of ``v``, then VLOAD B of ``v``
+  and VLOADs C, D and E of ``v+1``, ``v+2`` and ``v+3``, each of 64 elements
+  with its own entry. B waits for A at the head of the issue queue (WAW, load),
+  and C, D and E wait behind it. The cache returns all 32 beats of B to E, each
+  load's beats in a shuffled order, and then A's eight beats. A completes, and
+  B, C, D and E dispatch in four consecutive cycles with every beat buffered.
+  The buffer drains B's beats, then C's, D's and E's, and the worst beat misses
+  6 cycles, as measured by the loads run.
 
 Verification
 ============
