@@ -314,8 +314,8 @@ wrong operand, a deadlock or a lost collector entry in the lane as built.
      - A pending bit for each half, bank reads of the halves whose bits are
        clear, and a one-pipe lane that takes first whichever element of a slot
        is ready, so the consumer takes 8 cycles (specified, not yet built).
-     - ``+test=chaining`` (``chained_longer_consumer_latency``, held to 8
-       cycles, which the RTL of 0b200b1 misses at 10 and 11)
+     - ``+test=chaining`` (``chained_longer_consumer_latency``, judged by its
+       goal against 8 cycles, which the RTL of 0b200b1 misses at 10 and 11)
    * - H3
      - The specification said a stream starts its next operation when it takes
        the last slot, and that a source's half valids are always the word's
