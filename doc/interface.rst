@@ -203,8 +203,9 @@ Handshake rules
 Issue
 -----
 
-* ``iss_ready_o`` is high when neither reset nor its pipeline is active, no BIST
-  is requested or running, and the issue queue (four entries) has room.
+* ``iss_ready_o`` is high when neither reset nor its pipeline is active, BIST
+  does not hold it low (see AXI4-Lite registers, BIST), and the issue queue
+  (four entries) has room.
 * The issue unit may change or withdraw ``iss_op_i`` while ``iss_ready_o`` is low.
 * The unit accepts every operation word. Reserved opcodes complete without
   effect or flags.
@@ -488,13 +489,23 @@ BIST
 ----
 
 A write of 1 to BIST_CTRL bit 0 sets the request, and BIST_STATUS shows busy
-from then until the end of the run. From the request ``iss_ready_o`` is low.
-BIST starts once the issue queue, the in-flight table, the completion stage and
-the register path are empty and no load return entry is allocated. It runs
-March C- on all 20 macros in parallel, about 1,285 core cycles from its start.
+from then until the end of the run. Let ``B`` be the core edge at which
+``s_axi_bvalid`` of the request rises. ``iss_ready_o`` is low from ``B`` until
+the end of the run, and an operation accepted at ``B`` or before it completes
+before BIST starts.
+
+BIST starts at the first core edge from ``B`` on that ends a core cycle in which
+the issue queue, the in-flight table, the completion stage and the register
+path are empty, no load return entry is allocated and the issue link accepts
+no word. Once every operation accepted up to ``B`` has completed, that is the
+later of ``B`` and ``C + 2``, where ``C`` is the last core edge at which
+``cpl_valid_o`` rises for one of them (``B`` alone when there is no such
+completion). BIST runs March C- on all 20 macros in parallel, and
+``iss_ready_o`` is high again from the core edge 1,284 core cycles after the
+start, unless a reset holds it low. The length is fixed.
 BIST_FAIL is cleared at the start and loaded at the end with the fail bit of
 every macro that showed a mismatch. At the end BIST_STATUS shows done and not
-busy, and ``iss_ready_o`` can rise again.
+busy.
 
 Lane ports
 ==========
@@ -751,9 +762,9 @@ Where requests meet
        of the older load (same epoch). Its data is then not defined, and it
        completes only if all its beats come after the allocation.
    * - BIST requested while operations are queued or in flight
-     - ``iss_ready_o`` falls. BIST starts when the issue queue, the in-flight
-       table, the completion stage and the register path are empty and no
-       load return entry is allocated.
+     - ``iss_ready_o`` falls at the edge at which ``s_axi_bvalid`` rises, and
+       BIST starts once every operation accepted up to that edge has completed
+       (see AXI4-Lite registers, BIST).
    * - BIST requested while BIST is requested or running
      - OKAY response, no further effect. The running test finishes once.
    * - Configuration write while operations are queued or in flight

@@ -617,7 +617,14 @@ BIST and test mode
 wrappers' BIST ports: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0,
 first with all-zero and then with all-one words. A read and the write of its
 row take separate cycles, so one run takes 2 x (64 + 4 x 128 + 64) = 1,280
-cycles. A start that comes while the engine is busy is ignored. The run ends
+cycles. A start that comes while the engine is busy is ignored. The top's BIST
+control holds the start in the cycle that begins at the edge at which its wait
+ends, and the engines run the march in the 1,280 cycles from the next edge. The
+last read is compared in the cycle after the march, the control sees the
+engines idle in the next cycle and returns to idle at its end, and
+``iss_ready_o``, a register, is high from the end of the cycle after that. BIST
+therefore holds ``iss_ready_o`` low for 1 + 1,280 + 1 + 1 + 1 = 1,284 cycles
+from the edge at which the wait ends (interface notes, BIST). The run ends
 with the all-one pass, so it leaves every row at all ones, and every element of
 every vector register reads ``FFFFFFFF`` after BIST.
 ``test_mode`` holds every macro's enables and clocks off. The memories are
@@ -631,8 +638,8 @@ Issue queue and load allocation
 
 The issue queue holds four operations in order, the head included.
 ``iss_ready_o`` is a register. It is low while either reset or its pipeline is
-active, while BIST is requested or running, and when the queue will be full
-after the coming edge. The interface notes give the reset cycles.
+active, in every cycle that follows a cycle in which BIST is requested or
+running, and when the queue will be full after the coming edge. The interface notes give the reset cycles.
 
 A VLOAD's load return entry becomes allocated with the word's epoch at the edge
 at which the issue link accepts it, so a beat taken at that same edge, and any
