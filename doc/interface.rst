@@ -231,7 +231,8 @@ Load return
   that begins with a deliverable beat in the load return buffer (the
   specification defines deliverable), and in the cycle that follows a transfer
   whose beat will go straight to the lanes while the beat after it in its load
-  is already buffered. Otherwise it is high.
+  has been received (the specification gives the exact condition). Otherwise
+  it is high.
 * That last case compares ``ld_tag_i`` and ``ld_beat_i`` of the transfer
   without the epoch, so a stale beat whose entry and index match lowers
   ``ld_ready_o`` for one cycle as well.
@@ -250,10 +251,10 @@ Store
   ``st_last_o`` is set on the last. Beats of two stores never interleave.
 * Once ``st_valid_o`` is high, it stays high with every other ``st_*`` output
   stable until ``st_ready_i`` is high at an edge. Only ``core_rst_n`` withdraws
-  an offered beat.
+  an offered beat, in cycle ``ca+3``. Until then it stays offered and stable.
 * Element ``k`` of beat ``i`` is element ``8i + pattern[k]`` of register ``vd``,
   or zero when that element lies in a lane that holds no active element of beat
-  ``i``. Masked-off elements carry data that the cache ignores.
+  ``i``. Masked-off elements follow the same rule, and the cache ignores them.
 
 AXI4-Lite
 ---------
@@ -262,17 +263,20 @@ AXI4-Lite
 * ``s_axi_awready`` is high when the slave is out of reset and holds no write
   address. ``s_axi_wready`` is high when it is out of reset and holds no write
   data. AW and W may transfer in either order or together.
-* A write takes effect after both its AW and W transfers. ``s_axi_bvalid`` rises
-  no later than the second ``axi_clk`` cycle after the later of them and stays
-  high, with ``s_axi_bresp`` stable, until ``s_axi_bready``. AW and W of the next
-  write are taken after that response.
+* A write takes effect after both its AW and W transfers. The slave carries it
+  out in the ``axi_clk`` cycle that begins at the edge at which the later of
+  its AW and W transfers. ``s_axi_bvalid`` rises at the edge that ends that
+  cycle and stays high, with ``s_axi_bresp`` stable, until ``s_axi_bready``. AW
+  and W of the next write are taken after that response.
 * ``s_axi_arready`` is high when the slave is out of reset and has no read in
-  progress. The register is read in the ``axi_clk`` cycle after the AR
-  transfer, and ``s_axi_rvalid`` rises in the cycle after that and stays high,
-  with ``s_axi_rdata`` and ``s_axi_rresp`` stable, until ``s_axi_rready``.
+  progress. The slave carries out a read in the ``axi_clk`` cycle that begins
+  at the edge of its AR transfer, and ``s_axi_rvalid`` rises at the edge that
+  ends that cycle and stays high, with ``s_axi_rdata`` and ``s_axi_rresp``
+  stable, until ``s_axi_rready``.
 * Core-domain registers are read from copies that load on the core edge between
-  two ``axi_clk`` edges. A read returns the value at the core edge inside the
-  cycle in which the register is read.
+  two ``axi_clk`` edges. A read returns the value that the register holds in
+  the core cycle that ends at the core edge inside the ``axi_clk`` cycle in
+  which it is read.
 * One read and one write may be in progress at once. A read of a register that
   overlaps a write to it returns the old or the new value. A read whose AR
   transfer follows the write's B transfer returns the new value.
@@ -320,9 +324,11 @@ Transfers in cycles ``ca`` to ``ca+2`` are real (a completion, a store beat).
 Operations that have not completed by ``ca+2`` are cancelled. Beats taken up to
 ``ca`` may or may not reach the banks. An access to a core-domain register gets
 SLVERR when the first core cycle of the ``axi_clk`` cycle in which the slave
-carries it out lies in ``ca`` to ``c0+1``. The slave carries out a read in the
-cycle after its AR transfer and a write in the cycle after it holds both AW and
-W.
+carries it out (see AXI4-Lite) lies in ``ca`` to ``c0+1``.
+
+``s_axi_aresetn`` abandons the accesses in progress, and they get no response.
+A write whose AW and W were taken and whose response the reset abandons may or
+may not have taken effect.
 
 No operation dispatches while the AXI4-Lite reset is in its pipeline (the core
 cycles within ``aa+1`` to ``a0+1``). ``lane_en_i`` of every lane is high from

@@ -839,9 +839,12 @@ give. It is low:
   deliverable, a beat of a dispatched load written to the buffer as the next
   in order, and a load dispatched at the edge with beat 0 buffered;
 * in the cycle that follows the edge at which a beat is taken that will go
-  straight while the beat after it in its load is already buffered. The taken
-  beat crosses in that cycle and the next cycle begins with a deliverable beat,
-  so the port stays closed for both.
+  straight while the beat after it in its load is already buffered. It applies
+  when, in the state that the transfer's edge gives, the tag's entry (epoch not
+  compared) is allocated with its load dispatched, the beat is the entry's next
+  beat to deliver, and the beat after it has been received (the port
+  register's beat included). The taken beat crosses in that cycle and the next
+  cycle begins with a deliverable beat, so the port stays closed for both.
 
 The last case is decoded from ``ld_tag_i`` and ``ld_beat_i`` without the epoch,
 so a stale beat whose entry and index match costs one cycle of ``ld_ready_o``.
@@ -1147,7 +1150,8 @@ the logic in reset would handle.
      - kept
    * - AXI4-Lite transactions
      - a core register access during the reset gets SLVERR
-     - abandoned, no response
+     - abandoned, no response (the interface notes give the effect of an
+       abandoned write)
    * - ``iss_ready_o``, ``ld_ready_o``
      - low
      - low
