@@ -453,8 +453,8 @@ entry holds what it needs. In each cycle, for its slot ``(v, p)``:
   rule above), the stream requests a bank read of the slot. The read brings the
   whole word, which lands in the entry at the end of the next cycle.
 
-A stream moves to the next slot in the cycle in which it takes the rest of the
-slot from a source or its bank read is granted.
+A stream moves to the next slot in the cycle in which it takes the last of what
+the slot needs from a source or its bank read is granted.
 
 A slot is never read from its bank at the edge that writes it. Every word in the
 result write queue or the lane input register that writes a bank has its slot's
@@ -472,10 +472,10 @@ Worked case (a consumer one element longer than its producer). Producer
 and leaves the high half (element 7). The consumer ``vmadd v25 = v24 * v5 + v6``
 with ``vl`` 8 needs both halves there. Its stream A takes the low half from the
 result register in the cycle in which the producer's word is complete, and the
-consumer's low element goes into the pipe at the end of the next cycle. The high half is
-the register's old contents, but the slot's pending bit stands for the whole
-slot, so the stream waits for the producer's bank write and then reads the word
-from the bank. Lanes 0 to 2 chain as for equal lengths, and lane 3 sets the
+consumer's low element goes into the pipe at the end of the next cycle. The
+high half is the register's old contents, but the slot's pending bit stands for
+the whole slot, so the stream waits for the producer's bank write and then
+reads the word from the bank. Lanes 0 to 2 chain as for equal lengths, and lane 3 sets the
 consumer's latency (see Pipeline and latencies).
 
 Each bank has one read port and an arbiter that grants one read per cycle with
@@ -506,8 +506,8 @@ The bypass sources are:
 
 * the result word, valid only in the cycle in which it is complete in the
   result register (with one pipe, the cycle in which the high result of the
-  slot arrives, or the low one where the high element is inactive). With one
-  pipe its low half then comes from the assembly register;
+  slot arrives, or the low one where the high element is inactive). Where the
+  high result completes it, the low half comes from the assembly register;
 * with one pipe, the low result of a slot whose high element is active, as a
   low half alone, valid only in the cycle in which it is new in the result
   register;
@@ -1801,11 +1801,10 @@ Known misses and weaknesses
   latency limits as one pipe does. The workload run measures 7.97 multiply-adds
   per cycle against 8 and fails that check. The arithmetic, conflicts and
   scalar runs pass with two pipes.
-* Routed-B VMADDs lose rate to direct ones where the pipes leave no slack,
-  because the S reads that feed them lose bank arbitration to streams A and C.
-  With loads streaming, the conflicts run on the RTL of 175d0c9 measures 4.0
-  multiply-adds per cycle with one pipe, the rate of direct VMADDs, and 6.4
-  with two pipes, 80% of the direct rate of 8.
+* With loads streaming, the conflicts run on the RTL of 175d0c9 measures
+  routed-B VMADDs at 4.0 multiply-adds per cycle with one pipe, the rate of
+  direct VMADDs, and at 6.4 with two pipes, 80% of the direct rate of 8. The S
+  reads that feed them lose bank arbitration to streams A and C.
 * ``ld_ready_o`` also falls for a cycle after a beat is taken that will go
   straight while the beat after it is buffered. On beats returned in random
   order this costs load-port throughput, about 11% more cycles than without
