@@ -203,8 +203,9 @@ Handshake rules
 Issue
 -----
 
-* ``iss_ready_o`` is high when neither reset nor its pipeline is active, no BIST
-  is requested or running, and the issue queue (four entries) has room.
+* ``iss_ready_o`` is high when neither reset nor its pipeline is active, BIST
+  does not hold it low (see AXI4-Lite registers, BIST), and the issue queue
+  (four entries) has room.
 * The issue unit may change or withdraw ``iss_op_i`` while ``iss_ready_o`` is low.
 * The unit accepts every operation word. Reserved opcodes complete without
   effect or flags.
@@ -230,7 +231,8 @@ Load return
   that begins with a deliverable beat in the load return buffer (the
   specification defines deliverable), and in the cycle that follows a transfer
   whose beat will go straight to the lanes while the beat after it in its load
-  is already buffered. Otherwise it is high.
+  has been received (the specification gives the exact condition). Otherwise
+  it is high.
 * That last case compares ``ld_tag_i`` and ``ld_beat_i`` of the transfer
   without the epoch, so a stale beat whose entry and index match lowers
   ``ld_ready_o`` for one cycle as well.
@@ -249,10 +251,10 @@ Store
   ``st_last_o`` is set on the last. Beats of two stores never interleave.
 * Once ``st_valid_o`` is high, it stays high with every other ``st_*`` output
   stable until ``st_ready_i`` is high at an edge. Only ``core_rst_n`` withdraws
-  an offered beat.
+  an offered beat, in cycle ``ca+3``. Until then it stays offered and stable.
 * Element ``k`` of beat ``i`` is element ``8i + pattern[k]`` of register ``vd``,
   or zero when that element lies in a lane that holds no active element of beat
-  ``i``. Masked-off elements carry data that the cache ignores.
+  ``i``. Masked-off elements follow the same rule, and the cache ignores them.
 
 AXI4-Lite
 ---------
@@ -261,17 +263,20 @@ AXI4-Lite
 * ``s_axi_awready`` is high when the slave is out of reset and holds no write
   address. ``s_axi_wready`` is high when it is out of reset and holds no write
   data. AW and W may transfer in either order or together.
-* A write takes effect after both its AW and W transfers. ``s_axi_bvalid`` rises
-  no later than the second ``axi_clk`` cycle after the later of them and stays
-  high, with ``s_axi_bresp`` stable, until ``s_axi_bready``. AW and W of the next
-  write are taken after that response.
+* A write takes effect after both its AW and W transfers. The slave carries it
+  out in the ``axi_clk`` cycle that begins at the edge at which the later of
+  its AW and W transfers. ``s_axi_bvalid`` rises at the edge that ends that
+  cycle and stays high, with ``s_axi_bresp`` stable, until ``s_axi_bready``. AW
+  and W of the next write are taken after that response.
 * ``s_axi_arready`` is high when the slave is out of reset and has no read in
-  progress. The register is read in the ``axi_clk`` cycle after the AR
-  transfer, and ``s_axi_rvalid`` rises in the cycle after that and stays high,
-  with ``s_axi_rdata`` and ``s_axi_rresp`` stable, until ``s_axi_rready``.
+  progress. The slave carries out a read in the ``axi_clk`` cycle that begins
+  at the edge of its AR transfer, and ``s_axi_rvalid`` rises at the edge that
+  ends that cycle and stays high, with ``s_axi_rdata`` and ``s_axi_rresp``
+  stable, until ``s_axi_rready``.
 * Core-domain registers are read from copies that load on the core edge between
-  two ``axi_clk`` edges. A read returns the value at the core edge inside the
-  cycle in which the register is read.
+  two ``axi_clk`` edges. A read returns the value that the register holds in
+  the core cycle that ends at the core edge inside the ``axi_clk`` cycle in
+  which it is read.
 * One read and one write may be in progress at once. A read of a register that
   overlaps a write to it returns the old or the new value. A read whose AR
   transfer follows the write's B transfer returns the new value.
@@ -319,9 +324,11 @@ Transfers in cycles ``ca`` to ``ca+2`` are real (a completion, a store beat).
 Operations that have not completed by ``ca+2`` are cancelled. Beats taken up to
 ``ca`` may or may not reach the banks. An access to a core-domain register gets
 SLVERR when the first core cycle of the ``axi_clk`` cycle in which the slave
-carries it out lies in ``ca`` to ``c0+1``. The slave carries out a read in the
-cycle after its AR transfer and a write in the cycle after it holds both AW and
-W.
+carries it out (see AXI4-Lite) lies in ``ca`` to ``c0+1``.
+
+``s_axi_aresetn`` abandons the accesses in progress, and they get no response.
+A write whose AW and W were taken and whose response the reset abandons may or
+may not have taken effect.
 
 No operation dispatches while the AXI4-Lite reset is in its pipeline (the core
 cycles within ``aa+1`` to ``a0+1``). ``lane_en_i`` of every lane is high from
@@ -488,13 +495,23 @@ BIST
 ----
 
 A write of 1 to BIST_CTRL bit 0 sets the request, and BIST_STATUS shows busy
-from then until the end of the run. From the request ``iss_ready_o`` is low.
-BIST starts once the issue queue, the in-flight table, the completion stage and
-the register path are empty and no load return entry is allocated. It runs
-March C- on all 20 macros in parallel, about 1,285 core cycles from its start.
+from then until the end of the run. Let ``B`` be the core edge at which
+``s_axi_bvalid`` of the request rises. ``iss_ready_o`` is low from ``B`` until
+the end of the run, and an operation accepted at ``B`` or before it completes
+before BIST starts.
+
+BIST starts at the first core edge from ``B`` on that ends a core cycle in which
+the issue queue, the in-flight table, the completion stage and the register
+path are empty, no load return entry is allocated and the issue link accepts
+no word. Once every operation accepted up to ``B`` has completed, that is the
+later of ``B`` and ``C + 2``, where ``C`` is the last core edge at which
+``cpl_valid_o`` rises for one of them (``B`` alone when there is no such
+completion). BIST runs March C- on all 20 macros in parallel, and
+``iss_ready_o`` is high again from the core edge 1,284 core cycles after the
+start, unless a reset holds it low. The length is fixed.
 BIST_FAIL is cleared at the start and loaded at the end with the fail bit of
 every macro that showed a mismatch. At the end BIST_STATUS shows done and not
-busy, and ``iss_ready_o`` can rise again.
+busy.
 
 Lane ports
 ==========
@@ -562,7 +579,7 @@ edge.
    * - ``rd_valid_o``
      - out
      - 1
-     - S queue head valid, or a chained word offered (from registers)
+     - S queue head holds both halves (from registers)
    * - ``rd_ready_i``
      - in
      - 1
@@ -570,9 +587,7 @@ edge.
    * - ``rd_data_o``
      - out
      - 64
-     - S queue head, each half marked by ``chain_q`` taken instead from the
-       word that completes in the result register in this cycle (a
-       multiplexer with a register select)
+     - S queue head (register output)
    * - ``xb_valid_i``
      - in
      - 1
@@ -580,12 +595,14 @@ edge.
    * - ``xb_ready_o``
      - out
      - 1
-     - B collector has room after the coming edge (register output)
+     - the routed-B input register can take a word, counting the word it
+       holds against the B collector's room (register output)
    * - ``xb_data_i``
      - in
      - 64
-     - crossbar outputs ``2j`` (low) and ``2j+1`` (high), loaded into the B
-       collector at the edge that ends the cycle in which it is offered
+     - crossbar outputs ``2j`` (low) and ``2j+1`` (high), loaded into the
+       routed-B input register at the edge at which it transfers, and into the
+       B collector at the next edge
    * - ``lx_valid_o``
      - out
      - 1
@@ -703,10 +720,9 @@ Where requests meet
      - Never in flight together. The dispatch rules keep a load the only writer
        of its register.
    * - A read and a write of one row at one edge
-     - Never happens. A half is read from its bank only when its pending bit is
-       clear, and a slot is not read from its bank in a cycle in which a write
-       queue entry or the lane input register holds any half of it. The bank wrapper asserts this in
-       simulation.
+     - Never happens. A slot is read from its bank only when its pending bit is
+       clear or the slot is the reading operation's own ``vd``, which it reads
+       before it writes. The bank wrapper asserts this in simulation.
    * - Beat whose index was already received (duplicate)
      - Dropped and counted. The first copy is used.
    * - Beat index at or above ``ceil(vl / 8)``
@@ -752,9 +768,9 @@ Where requests meet
        of the older load (same epoch). Its data is then not defined, and it
        completes only if all its beats come after the allocation.
    * - BIST requested while operations are queued or in flight
-     - ``iss_ready_o`` falls. BIST starts when the issue queue, the in-flight
-       table, the completion stage and the register path are empty and no
-       load return entry is allocated.
+     - ``iss_ready_o`` falls at the edge at which ``s_axi_bvalid`` rises, and
+       BIST starts once every operation accepted up to that edge has completed
+       (see AXI4-Lite registers, BIST).
    * - BIST requested while BIST is requested or running
      - OKAY response, no further effect. The running test finishes once.
    * - Configuration write while operations are queued or in flight
@@ -766,10 +782,11 @@ Where requests meet
        writes or an in-flight store reads
      - It waits at the head of the issue queue until that operation is done
        (the specification's dispatch rules).
-   * - Two arithmetic operations on one register
-     - They dispatch back to back, and the lanes keep their writes and reads in
-       order. With one pipe an accumulate chain of 64-element operations
-       dispatches every 16 cycles.
+   * - An arithmetic operation that writes a register which an in-flight
+       arithmetic operation writes or reads
+     - The younger waits at the head of the issue queue until the older
+       completes (the specification's dispatch rules), so an operation of an
+       accumulate chain dispatches only after the one before it completes.
    * - Reserved opcode
      - Takes an in-flight entry, is done at dispatch and completes with no
        effect or flags.
