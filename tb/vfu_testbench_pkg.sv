@@ -329,8 +329,10 @@ package vfu_testbench_pkg;
     // keeps its count of writes and the sequence of its values, a bit per write.
     int bist_row_writes [int][64];
     int bist_row_values [int][64];
+    int bist_first_write = -1;              // core edge of the first write of the run
 
     function void bist_note(int macro, int row, logic [63:0] data);
+      if (bist_first_write < 0) bist_first_write = cycle;
       if (!bist_rows_written.exists(macro)) begin
         bist_rows_written[macro] = '0;
         for (int r = 0; r < 64; r++) begin
@@ -3669,19 +3671,30 @@ package vfu_testbench_pkg;
     endtask
 
     // RUN: BIST
+    function void bist_arm();
+      bist_rows_written.delete();
+      bist_row_writes.delete();
+      bist_row_values.delete();
+      bist_first_write = -1;
+      vfu_observe_pkg::fault_arm();
+      bist_window = 1'b1;
+    endfunction
+
     task run_bist(input logic [19:0] expected_fail, input logic [19:0] fail_mask, input string what,
                   input bit check_cleared = 1'b0);
+      bist_arm();
+      expect_write(ADDRESS_BIST_CTRL, 32'd1, RESP_OKAY, {what, ": BIST_CTRL"});
+      bist_finish(expected_fail, fail_mask, what, check_cleared);
+    endtask
+
+    // Waits for the end of a requested run and checks its result and its writes.
+    task bist_finish(input logic [19:0] expected_fail, input logic [19:0] fail_mask, input string what,
+                     input bit check_cleared = 1'b0);
       logic [31:0] data;
       logic [1:0] response;
       int waited;
       bit seen_busy;
 
-      bist_rows_written.delete();
-      bist_row_writes.delete();
-      bist_row_values.delete();
-      vfu_observe_pkg::fault_arm();
-      bist_window = 1'b1;
-      expect_write(ADDRESS_BIST_CTRL, 32'd1, RESP_OKAY, {what, ": BIST_CTRL"});
       wait_cycles(4);
 
       // On an idle unit BIST starts within a few cycles of the request and runs for about 1,285, so a read
@@ -3802,6 +3815,99 @@ package vfu_testbench_pkg;
       wait_quiet();
     endtask
 
+    // BIST REQUEST BESIDE AN OPERATION
+    // iss_ready_o is low only from the edge at which s_axi_bvalid of the request rises, so a word offered in
+    // the cycle before it is accepted at that edge and must complete, with its data right, before BIST
+    // starts. Each word is timed for a rise two core edges after the AW and W transfer, and its acceptance
+    // is checked against the rise as seen, at it or the given number of edges before it.
+    localparam int BESIDE_ARITH = 0;
+    localparam int BESIDE_LOAD = 1;
+    localparam int BESIDE_STORE = 2;
+
+    task bist_beside_operation(input int kind, input int early);
+      string name;
+      string what;
+      logic [2047:0] memory;
+      logic [1:0] response;
+      logic fmt;
+      int transfer_edge;
+      int rise_edge;
+      int accept_edge;
+      int done_edge;
+      int tag;
+
+      case (kind)
+        BESIDE_ARITH: name = "VADD";
+        BESIDE_LOAD: name = "VLOAD";
+        default: name = "VSTORE";
+      endcase
+      case (early)
+        0: what = $sformatf("BIST request, %s accepted at the rise of s_axi_bvalid", name);
+        1: what = $sformatf("BIST request, %s accepted 1 edge before the rise of s_axi_bvalid", name);
+        default: what = $sformatf("BIST request, %s accepted %0d edges before the rise of s_axi_bvalid", name, early);
+      endcase
+      fmt = 1'(early % 2);
+      memory = random_vector(2);
+      push_load(1, 64, 0, random_vector(2), ORDER_IN_ORDER, 2);
+      push_load(2, 64, 0, random_vector(2), ORDER_IN_ORDER, 2);
+      wait_quiet();
+
+      // start at an odd core edge, one before an axi_clk edge
+      next_core_tick();
+      if (cycle % 2 == 0) next_core_tick();
+      transfer_edge = cycle + 3;
+      rise_edge = -1;
+      bist_arm();
+      if (!check(!sampled_bvalid)) report({what, ": s_axi_bvalid high before the request"});
+      fork
+        axi_write_timed(ADDRESS_BIST_CTRL, 32'd1, 4'h1, 0, 0, 0, response);
+
+        // A word pushed now is offered after the next edge and accepted at the one after it.
+        begin
+          wait_cycles(transfer_edge - early - cycle);
+          case (kind)
+            BESIDE_ARITH: push_op(make_arith(OPCODE_VADD, fmt, 8, 1, 0, 2, 64));
+            BESIDE_LOAD: push_load(9, 64, 0, memory, ORDER_IN_ORDER, 2);
+            default: push_store(1, 64);
+          endcase
+        end
+
+        // s_axi_bvalid is sampled at the falling edge of the master clock, which is the core edge after
+        // the axi_clk edge that raised it.
+        begin
+          while (rise_edge < 0 && cycle < transfer_edge + 40) begin
+            next_core_tick();
+            if (sampled_bvalid) rise_edge = cycle - 1;
+          end
+        end
+      join
+      if (!check(response == RESP_OKAY)) report($sformatf("%s: BIST_CTRL response %b", what, response));
+      accept_edge = (issue_queue.size() == 0 && !issue_presented) ? last_issue_edge : -1;
+      if (!check(rise_edge >= 0 && accept_edge == rise_edge - early)) begin
+        report($sformatf("%s: word accepted at edge %0d, s_axi_bvalid rose at edge %0d", what, accept_edge,
+                         rise_edge));
+      end
+      tag = last_tag;
+
+      done_edge = -1;
+      fork
+        bist_finish(20'd0, 20'hFFFFF, what);
+        begin
+          while (outstanding.exists(tag) && cycle < rise_edge + 4000) next_core_tick();
+          if (!outstanding.exists(tag)) done_edge = cycle;
+        end
+      join
+      if (!check(done_edge >= 0 && bist_first_write >= 0 && done_edge < bist_first_write)) begin
+        report($sformatf("%s: operation completed at edge %0d, BIST first wrote a macro at edge %0d", what,
+                         done_edge, bist_first_write));
+      end
+      if (verbose) begin
+        $display("%s: AW and W at edge %0d, rise at %0d, accepted at %0d, completed at %0d, first BIST write at %0d", what,
+                 transfer_edge, rise_edge, accept_edge, done_edge, bist_first_write);
+      end
+      wait_quiet();
+    endtask
+
     task test_bist();
       logic [31:0] data;
       logic [1:0] response;
@@ -3823,6 +3929,11 @@ package vfu_testbench_pkg;
       expect_read(ADDRESS_BIST_STATUS, 32'h2, 32'hFFFF_FFFF, "BIST_STATUS done");
 
       bist_behind_load();
+
+      // words accepted at the rise of the request's s_axi_bvalid and up to three edges before it
+      for (int kind = BESIDE_ARITH; kind <= BESIDE_STORE; kind++) begin
+        for (int early = 3; early >= 0; early--) bist_beside_operation(kind, early);
+      end
 
       // work after BIST
       for (int v = 0; v < 32; v++) push_load(v, 64, 0, random_vector(2), ORDER_IN_ORDER, 2);
