@@ -81,10 +81,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Every net gets its guides again first, so that incremental routing below
-# starts from them.
-pin_access
-global_route -congestion_iterations 50
+# Incremental routing starts from the routed database as it is loaded. A
+# pin access pass and a full global route of the stage's own, ahead of it,
+# left 392 routing violations next to cells that the stage had not changed
+# (run T36), with a partial and with a full re-route alike.
 global_route -start_incremental
 
 # LONG WIRES ON CRITICAL PATHS
@@ -389,7 +389,9 @@ proc pin_cell { block pin } {
   return NULL
 }
 
-for {set attempt 0} {1} {incr attempt} {
+# With no net changed, the routed wires stay as they are.
+set route_patch [expr {[dict size $changed] > 0}]
+for {set attempt 0} {$route_patch} {incr attempt} {
   if { ![catch {detailed_route -output_drc $::stage_dir/reports/5_6_eco_slew_drc.rpt -verbose 1} message] } {
     break
   }
@@ -415,16 +417,18 @@ for {set attempt 0} {1} {incr attempt} {
 
 # A patch that leaves routing violations stops the flow here, ahead of
 # fill and the final report.
-set drc_report [open $::stage_dir/reports/5_6_eco_slew_drc.rpt]
-set violations [regexp -all {violation type:} [read $drc_report]]
-close $drc_report
-if { $violations > 0 } {
-  error "ECO slew: detailed routing left $violations violations"
+if { $route_patch } {
+  set drc_report [open $::stage_dir/reports/5_6_eco_slew_drc.rpt]
+  set violations [regexp -all {violation type:} [read $drc_report]]
+  close $drc_report
+  if { $violations > 0 } {
+    error "ECO slew: detailed routing left $violations violations"
+  }
 }
 
 set report $::stage_dir/reports/5_6_eco_slew_antennas.rpt
 set rounds 0
-while { [check_antennas -report_file $report] > 0 && $rounds < 3 } {
+while { $route_patch && [check_antennas -report_file $report] > 0 && $rounds < 3 } {
   repair_antennas -iterations 1
   detailed_route -output_drc $::stage_dir/reports/5_6_eco_slew_drc.rpt -verbose 1
   incr rounds
