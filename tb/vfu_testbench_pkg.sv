@@ -165,7 +165,6 @@ package vfu_testbench_pkg;
       int order;
       int start_delay;
       int stall;
-      bit measure_first;
       bit measure;
       bit share_entry;                      // a VLOAD that names an entry still allocated
     } issue_item_t;
@@ -242,20 +241,33 @@ package vfu_testbench_pkg;
 
     typedef struct {
       int nbeats;
+      int vd;
       int issue_edge;
+      int number;                           // operations accepted since the core reset, this one included
+      int dispatch_earliest;
+      int dispatch_latest;                  // -1 until the issue port shows that it has dispatched
       int taken_edge [8];
       int write_edge [8];
       int words_left [8];
-      int previous_delivery [8];
-      bit measure_first;
     } load_track_t;
 
     load_track_t load_track [int];
-    int last_delivery_edge = -100;
-    int delivery_owner [int];
     int latency_checks = 0;
     int worst_in_order_latency = 0;
     int worst_buffered_latency = 0;
+    string worst_in_order_beat = "none";
+    string worst_buffered_beat = "none";
+    int bounded_beats = 0;                  // beats 0 whose dispatch edge the ports leave open
+    int bounded_latency_most = 0;
+
+    // DISPATCH EDGES
+    // The issue queue holds four operations, and iss_ready_o is low exactly when it will be full after the
+    // coming edge. Outside the resets and BIST this bounds the number of operations dispatched by each edge,
+    // which fixes a load's dispatch edge whenever the queue is full just before or just after it.
+    int accepted_ops = 0;
+    int dispatched_least = 0;
+    int dispatched_most = 0;
+    int dispatch_conflicts = 0;
 
     // STORE SINK
     int store_ready_percent = 100;
@@ -499,77 +511,136 @@ package vfu_testbench_pkg;
       if (w.load && load_track.exists(w.serial)) begin
         load_track[w.serial].words_left[w.beat]--;
         if (edge_number > load_track[w.serial].write_edge[w.beat]) load_track[w.serial].write_edge[w.beat] = edge_number;
-        if (load_track[w.serial].words_left[w.beat] == 0) beat_delivered(w.serial, w.beat);
       end
     endfunction
 
-    // LOAD LATENCY
-    // An in-order beat reaches its bank at the second edge after it is taken (three cycles counting its cycle
-    // on the port). A buffered beat reaches it within six cycles of the cycle in which its predecessor left
-    // for the crossbar, which is the cycle before the predecessor's bank write.
-    function void beat_delivered(int serial, int beat);
-      int written;
+    // DISPATCH BOUNDS
+    // Runs at every edge before its acceptance, with iss_ready_o as sampled in the cycle that the edge ends.
+    // A low iss_ready_o is taken as a full queue only when it agrees with the bounds, since a reset or BIST
+    // also holds it low.
+    function void dispatch_bounds();
+      int previous;
 
-      written = load_track[serial].write_edge[beat];
-      load_track[serial].previous_delivery[beat] = last_delivery_edge;
-      if (written > last_delivery_edge) last_delivery_edge = written;
-      delivery_owner[written] = serial;
+      previous = cycle - 1;
+      if (!in_core_reset(previous) && !bist_window) begin
+        if (!sampled_iss_ready && accepted_ops >= 4) begin
+          if (accepted_ops - 4 >= dispatched_least && accepted_ops - 4 <= dispatched_most) begin
+            dispatched_least = accepted_ops - 4;
+            dispatched_most = accepted_ops - 4;
+          end else begin
+            dispatch_conflicts++;
+          end
+        end else if (sampled_iss_ready && accepted_ops - 3 > dispatched_least) begin
+          dispatched_least = accepted_ops - 3;
+          if (dispatched_least > dispatched_most) begin
+            dispatch_conflicts++;
+            dispatched_most = dispatched_least;
+          end
+        end
+      end
+      foreach (load_track[serial]) begin
+        if (load_track[serial].dispatch_latest >= 0) continue;
+        if (dispatched_least >= load_track[serial].number) load_track[serial].dispatch_latest = previous;
+        else if (dispatched_most < load_track[serial].number) load_track[serial].dispatch_earliest = cycle;
+      end
+      if (dispatched_most < accepted_ops) dispatched_most++;
     endfunction
 
-    // Runs when the load completes, so that every beat delivered before its own is known.
+    // LOAD LATENCY
+    // Every beat counts from its start cycle to its bank write, both cycles included and with no allowance
+    // for other loads' beats. Cycles are named by the edges that end them, so the start cycle is the latest of
+    // the beat's edge on the port, the bank write edge of the beat before it less one (its crossing), and for
+    // beat 0 the dispatch edge plus one. A beat that starts in its cycle on the port counts as in order, any
+    // other as buffered, and a beat 0 that goes straight through starts there by the specification's table.
+    //
+    // A buffered beat 0 whose dispatch edge the issue port leaves open takes the latest edge that the ports
+    // allow, which gives the least latency it can have had. A beat that goes straight through shows that its
+    // load had dispatched by the edge that took it, and a buffered one that the load dispatched at least three
+    // edges before the beat's bank write.
     function void load_latency(int serial);
-      for (int beat = 0; beat < load_track[serial].nbeats; beat++) begin
+      load_track_t track;
+      int latest;
+
+      track = load_track[serial];
+      latest = track.dispatch_latest;
+      for (int beat = 0; beat < track.nbeats; beat++) begin
+        int bound;
+
+        if (track.taken_edge[beat] < 0 || track.write_edge[beat] <= track.taken_edge[beat]) continue;
+        bound = (track.write_edge[beat] == track.taken_edge[beat] + 2) ? track.taken_edge[beat] : track.write_edge[beat] - 3;
+        if (latest < 0 || bound < latest) latest = bound;
+      end
+      if (latest >= 0 && track.dispatch_earliest > latest) dispatch_conflicts++;
+
+      for (int beat = 0; beat < track.nbeats; beat++) begin
         int taken;
         int written;
-        int previous_written;
-        int previous_taken;
-        bit in_order;
-        int limit;
+        int start;
+        int start_earliest;
+        int latency;
+        string cause;
+        string text;
 
-        taken = load_track[serial].taken_edge[beat];
-        written = load_track[serial].write_edge[beat];
+        taken = track.taken_edge[beat];
+        written = track.write_edge[beat];
         if (!check(taken >= 0 && written > taken)) begin
           report($sformatf("operation %0d beat %0d taken at edge %0d and written at edge %0d", serial, beat, taken,
                            written));
           continue;
         end
-        if (beat == 0) begin
-          if (!load_track[serial].measure_first) continue;
-          previous_written = load_track[serial].previous_delivery[0];
-          previous_taken = previous_written - 2;
-        end else begin
-          previous_written = load_track[serial].write_edge[beat - 1];
-          previous_taken = load_track[serial].taken_edge[beat - 1];
-          if (!check(previous_written < written)) begin
+        start = taken;
+        cause = "its cycle on the port";
+        if (beat > 0) begin
+          if (!check(track.write_edge[beat - 1] < written)) begin
             report($sformatf("operation %0d beat %0d reached its bank before beat %0d", serial, beat, beat - 1));
             continue;
           end
-        end
-
-        // A beat taken while another load's buffered beat drains meets that beat at the crossbar.
-        in_order = (taken >= previous_written) || (previous_written - previous_taken == 2 && taken > previous_taken);
-        if (delivery_owner.exists(taken + 2) && delivery_owner[taken + 2] != serial) in_order = 1'b0;
-        limit = in_order ? taken + 2 : ((previous_written + 4 > taken + 2) ? previous_written + 4 : taken + 2);
-        latency_checks++;
-        if (in_order) begin
-          if (written - taken + 1 > worst_in_order_latency) worst_in_order_latency = written - taken + 1;
-        end else begin
-          if (written - previous_written + 2 > worst_buffered_latency) worst_buffered_latency = written - previous_written + 2;
-        end
-        if (!check(written <= limit)) begin
-          string table_text;
-
-          report($sformatf("operation %0d beat %0d taken at edge %0d, predecessor written at %0d, reached its bank at %0d (%s limit %0d)",
-                           serial, beat, taken, previous_written, written, in_order ? "in-order" : "buffered", limit));
-          table_text = "";
-          for (int b = 0; b < load_track[serial].nbeats; b++) begin
-            table_text = {table_text, $sformatf(" %0d:%0d/%0d", b, load_track[serial].taken_edge[b],
-                                                load_track[serial].write_edge[b])};
+          if (track.write_edge[beat - 1] - 1 > start) begin
+            start = track.write_edge[beat - 1] - 1;
+            cause = $sformatf("beat %0d crossing", beat - 1);
           end
-          if (errors <= 60) $display("  beats taken/written:%s (issued at edge %0d)", table_text,
-                                     load_track[serial].issue_edge);
+          start_earliest = start;
+        end else if (written == taken + 2) begin
+          start_earliest = start;
+        end else begin
+          start_earliest = (track.dispatch_earliest + 1 > start) ? track.dispatch_earliest + 1 : start;
+          if (latest + 1 > start) begin
+            start = latest + 1;
+            cause = (track.dispatch_earliest == latest) ? $sformatf("dispatch at edge %0d", latest)
+                                                        : $sformatf("dispatch by edge %0d", latest);
+          end
+          if (start_earliest > start) start_earliest = start;
+        end
+
+        latency = written - start + 1;
+        latency_checks++;
+        if (start_earliest < start) begin
+          bounded_beats++;
+          if (written - start_earliest + 1 > bounded_latency_most) bounded_latency_most = written - start_earliest + 1;
+        end
+        text = $sformatf("operation %0d (VLOAD v%0d, accepted at edge %0d) beat %0d taken at edge %0d, start cycle %0d from %s, written at edge %0d",
+                         serial, track.vd, track.issue_edge, beat, taken, start, cause, written);
+        if (start == taken) begin
+          if (latency > worst_in_order_latency) begin
+            worst_in_order_latency = latency;
+            worst_in_order_beat = text;
+          end
+        end else if (latency > worst_buffered_latency) begin
+          worst_buffered_latency = latency;
+          worst_buffered_beat = text;
         end
       end
+    endfunction
+
+    // The goals judge both figures against the specification's limit of 6 cycles.
+    function void print_load_latency();
+      $display("FIGURE load_beat_latency_max_in_order %0d", worst_in_order_latency);
+      $display("FIGURE load_beat_latency_max_buffered %0d", worst_buffered_latency);
+      $display("LOAD_LATENCY %0d beats measured, worst in order %0d cycles: %s", latency_checks, worst_in_order_latency,
+               worst_in_order_beat);
+      $display("LOAD_LATENCY worst buffered %0d cycles: %s", worst_buffered_latency, worst_buffered_beat);
+      $display("LOAD_LATENCY %0d buffered beats 0 with a dispatch edge that the issue port leaves open, counted at their least latency, which the ports allow up to %0d cycles; %0d dispatch bounds in conflict",
+               bounded_beats, bounded_latency_most, dispatch_conflicts);
     endfunction
 
     // ISSUE PORT
@@ -683,6 +754,7 @@ package vfu_testbench_pkg;
       issue_presented = 1'b0;
       op = operation_t'(iss_op_i);
       serial = next_serial++;
+      accepted_ops++;
       tag = int'(op.tag);
       last_issue_edge = cycle;
       last_progress = cycle;
@@ -744,12 +816,14 @@ package vfu_testbench_pkg;
           end
           record.words_left = execute_load(op, serial, item.memory);
           track.nbeats = beat_count(op);
+          track.vd = int'(op.vd);
           track.issue_edge = cycle;
-          track.measure_first = item.measure_first;
+          track.number = accepted_ops;
+          track.dispatch_earliest = cycle + 1;
+          track.dispatch_latest = -1;
           for (int b = 0; b < 8; b++) begin
             track.taken_edge[b] = -1;
             track.write_edge[b] = -1;
-            track.previous_delivery[b] = -100;
             track.words_left[b] = 0;
           end
           for (int j = 0; j < 4; j++) begin
@@ -992,6 +1066,9 @@ package vfu_testbench_pkg;
       end
       expected_drops = 0;
       ops_done_base = completions;
+      accepted_ops = 0;
+      dispatched_least = 0;
+      dispatched_most = 0;
     endfunction
 
     // CORE TICK
@@ -1005,6 +1082,7 @@ package vfu_testbench_pkg;
       end
       process_write_records();
       axi_reset_issue_monitor();
+      dispatch_bounds();
 
       if (iss_valid_i && sampled_iss_ready) issue_accepted();
       if (ld_valid_i && sampled_ld_ready) beat_taken();
@@ -1327,7 +1405,6 @@ package vfu_testbench_pkg;
       item.order = ORDER_IN_ORDER;
       item.start_delay = 4;
       item.stall = 0;
-      item.measure_first = 1'b0;
       item.measure = 1'b0;
       item.share_entry = 1'b0;
       return item;
@@ -1338,14 +1415,13 @@ package vfu_testbench_pkg;
     endfunction
 
     function void push_load(int vd, int vl, int pattern, logic [2047:0] memory, int order = ORDER_IN_ORDER,
-                                      int start_delay = 4, int gap = 0, bit measure_first = 1'b0);
+                            int start_delay = 4, int gap = 0);
       issue_item_t item;
 
       item = new_item(make_load(vd, vl, pattern), gap);
       item.memory = memory;
       item.order = order;
       item.start_delay = start_delay;
-      item.measure_first = measure_first;
       issue_queue.push_back(item);
     endfunction
 
@@ -1519,7 +1595,7 @@ package vfu_testbench_pkg;
         issue_queue.push_back(item);
           for (int k = 0; k < interval / 8; k++) begin
           push_load(load_registers[(i * (interval / 8) + k) % 12], 64, 0, random_vector(i % 2), ORDER_IN_ORDER,
-                    3 * interval, 0, 1'b1);
+                    3 * interval);
         end
       end
       wait_quiet();
@@ -1539,8 +1615,7 @@ package vfu_testbench_pkg;
           report($sformatf("madds_per_cycle %0.3f, expected %0d (4 x MADD_PIPES)", rate, 4 * madd_pipes));
         end
       end
-      $display("FIGURE load_beat_latency_max_in_order %0d", worst_in_order_latency);
-      $display("FIGURE load_beat_latency_max_buffered %0d", worst_buffered_latency);
+      print_load_latency();
       if (!check(latency_checks >= count * interval)) report($sformatf("only %0d load beats measured", latency_checks));
 
       for (int i = 0; i < 8; i++) push_store(destinations[i], 64);
@@ -1951,10 +2026,10 @@ package vfu_testbench_pkg;
       // results against load words in the same bank, at every phase
       for (int offset = 0; offset < 12; offset++) begin
         push_op(make_arith(OPCODE_VMADD, 1'(offset % 2), 3, 0, 1, 2, 64));
-        push_load(7, 64, 0, random_vector(offset % 2), ORDER_IN_ORDER, 6 + offset, 0, 1'b1);
+        push_load(7, 64, 0, random_vector(offset % 2), ORDER_IN_ORDER, 6 + offset);
         push_op(make_arith(OPCODE_VMADD, 1'(offset % 2), 11, 4, 5, 6, 64));
-        push_load(15, 64, 0, random_vector(offset % 2), ORDER_IN_ORDER, offset, 0, 1'b0);
-        push_load(19, 64, 0, random_vector(offset % 2), ORDER_SWAPPED, 0, 0, 1'b0);
+        push_load(15, 64, 0, random_vector(offset % 2), ORDER_IN_ORDER, offset);
+        push_load(19, 64, 0, random_vector(offset % 2), ORDER_SWAPPED, 0);
         wait_quiet();
       end
 
@@ -1989,7 +2064,7 @@ package vfu_testbench_pkg;
           item.measure = 1'b1;
           issue_queue.push_back(item);
           for (int k = 0; k < interval / 8; k++) begin
-            push_load(16 + (i * 2 + k) % 16, 64, 0, random_vector(i % 2), ORDER_IN_ORDER, 3 * interval, 0, 1'b1);
+            push_load(16 + (i * 2 + k) % 16, 64, 0, random_vector(i % 2), ORDER_IN_ORDER, 3 * interval);
           end
         end
         wait_quiet();
@@ -2022,8 +2097,7 @@ package vfu_testbench_pkg;
         end
       end
       wait_quiet();
-      $display("FIGURE load_beat_latency_max_in_order %0d", worst_in_order_latency);
-      $display("FIGURE load_beat_latency_max_buffered %0d", worst_buffered_latency);
+      print_load_latency();
       store_all_registers();
       check_counters("conflicts");
       idle_check(24, 64);
@@ -2756,13 +2830,13 @@ package vfu_testbench_pkg;
           int vl;
 
           vl = (order == ORDER_RANDOM && pattern % 2 == 1) ? random_range(1, 63) : 64;
-          push_load((pattern * 4 + order) % 32, vl, pattern, random_vector(3), order, 8, 0, 1'b1);
+          push_load((pattern * 4 + order) % 32, vl, pattern, random_vector(3), order, 8);
         end
       end
       wait_quiet();
       for (int i = 0; i < 24; i++) begin
         push_load(i, random_chance(75) ? 64 : random_range(1, 64), random_range(0, 7), random_vector(3),
-                  random_range(ORDER_IN_ORDER, ORDER_RANDOM), 8, 0, 1'b1);
+                  random_range(ORDER_IN_ORDER, ORDER_RANDOM), 8);
       end
       wait_quiet();
       if (!check(macro_read_edges(1'b1) == reads_before)) begin
@@ -2772,7 +2846,7 @@ package vfu_testbench_pkg;
 
       // stalled second half with a chained consumer, a routed consumer and a store
       for (int gap = 0; gap < 3; gap++) begin
-        push_load(20, 64, gap, random_vector(0), ORDER_STALLED, 6, 0, 1'b1);
+        push_load(20, 64, gap, random_vector(0), ORDER_STALLED, 6);
         issue_queue[$].stall = 20 + 4 * gap;
         push_op(make_arith(OPCODE_VMADD, 1'b0, 21, 20, 1, 2, 64), gap);
         push_op(make_arith(OPCODE_VMADD, 1'b0, 22, 1, 20, 2, 64, 1'b1, 3));
@@ -2844,11 +2918,50 @@ package vfu_testbench_pkg;
       check_counters("entry reuse after reset");
       load_naming_allocated_entry(6);
       load_naming_allocated_entry(1);
+      for (int trial = 0; trial < 3; trial++) loads_behind_writer(4 + 9 * trial);
       for (int v = 0; v < 32; v++) push_store(v, 64);
       wait_quiet();
-      $display("FIGURE load_beat_latency_max_in_order %0d", worst_in_order_latency);
-      $display("FIGURE load_beat_latency_max_buffered %0d", worst_buffered_latency);
+      print_load_latency();
       idle_check(24, 64);
+    endtask
+
+    // VLOAD A and VLOAD B of v, then VLOADs C, D and E of v+1 to v+3, each with its own entry. B waits for A
+    // (WAW, load) and C to E wait behind it, so the issue queue is full. All beats of B to E come first, each
+    // load's in a shuffled order, and A's last, so B to E dispatch on consecutive edges with their 32 beats in
+    // the buffer. Four reserved operations wait behind E to keep the queue full, so that every dispatch of B
+    // to E shows on the issue port.
+    task loads_behind_writer(input int v);
+      logic [2047:0] memory [5];
+      logic [3:0] tags [5];
+
+      accepted_load_tags.delete();
+      for (int k = 0; k < 5; k++) begin
+        memory[k] = random_vector(3);
+        push_load((k == 0) ? v : v + k - 1, 64, random_range(0, 7), memory[k], ORDER_NONE);
+      end
+      for (int k = 0; k < 4; k++) push_op(make_arith(4'd10 + 4'(k), 1'b0, 0, 0, 0, 0, 64));
+      while (accepted_load_tags.size() < 5) next_core_tick();
+      foreach (tags[k]) tags[k] = accepted_load_tags[k];
+
+      // B, C, D and E shuffled, then A in order
+      for (int n = 1; n <= 5; n++) begin
+        int k;
+        int order [8];
+
+        k = n % 5;
+        foreach (order[b]) order[b] = b;
+        for (int b = 7; b > 0 && k != 0; b--) begin
+          int j;
+          int t;
+
+          j = random_range(0, b);
+          t = order[b];
+          order[b] = order[j];
+          order[j] = t;
+        end
+        foreach (order[i]) push_raw_beat(tags[k], order[i], load_beat_data(memory[k], order[i]), cycle);
+      end
+      wait_quiet();
     endtask
 
     // A younger load must not pass an older reader of its register. The multiply-add reads v1 as A and v2 as
