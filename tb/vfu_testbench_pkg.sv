@@ -29,7 +29,6 @@ package vfu_testbench_pkg;
   // One slot per lane: a lone low element, a full slot in lane 0, a full slot in every lane
   localparam int LATENCY_LENGTHS [3] = '{1, 2, 8};
   localparam int LONGER_LENGTHS [3] = '{1, 3, 7};     // producer ends on a lone low element
-  localparam int CHAINED_LATENCY_BOUND = 8;
   localparam int ACCUMULATE_CHAIN_OPS = 32;
 
   // WRITERS OF ONE REGISTER
@@ -99,7 +98,6 @@ package vfu_testbench_pkg;
     bit verbose = 1'b0;
     int trace_from = 0;
     int trace_to = -1;
-    string bound_failures [$];              // figures over their bounds, named again at the end
 
     function bit check(bit condition);
       checks++;
@@ -1554,7 +1552,6 @@ package vfu_testbench_pkg;
                test_name, cycle, checks, errors, completions, latency_checks);
       $display("FIGURE cycles %0d", cycle);
       $display("FIGURE checks %0d", checks);
-      foreach (bound_failures[i]) $display("BOUND FAIL %s", bound_failures[i]);
       if (errors == 0 && checks > 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d of %0d checks failed)", errors, checks);
       $finish(0);
@@ -2310,7 +2307,7 @@ package vfu_testbench_pkg;
     // Producer and consumer each fill one slot per lane, so they take the same
     // cycles from operand registers to completion. The gap between their
     // completions is then the cycles from the producer's operand registers to
-    // the consumer's, which the specification limits to 8 for every operand.
+    // the consumer's. The goals hold the worst gaps to the specification's limit.
     task chain_latency(input logic fmt, input int vl, input int operand, input int consumer_vl, output int latency);
       issue_item_t producer;
       issue_item_t consumer;
@@ -2354,10 +2351,6 @@ package vfu_testbench_pkg;
         $display("LATENCY fmt=%0d vl=%0d consumer_vl=%0d operand=%s producer_completed=%0d consumer_completed=%0d cycles=%0d",
                  fmt, vl, consumer_vl, name, measured_completions[0], measured_completions[1], latency);
         if (!check(latency > 0)) report($sformatf("consumer completed %0d cycles after its producer", latency));
-        if (!check(latency <= CHAINED_LATENCY_BOUND)) begin
-          report($sformatf("BOUND chained %s operand (fmt %0d, vl %0d, consumer vl %0d) took %0d cycles, over the bound of %0d",
-                           name, fmt, vl, consumer_vl, latency, CHAINED_LATENCY_BOUND));
-        end
       end else begin
         report($sformatf("%0d of 2 chained operations completed", measured_completions.size()));
       end
@@ -2388,10 +2381,6 @@ package vfu_testbench_pkg;
     // chain, and each acceptance on the issue port, which follows a dispatch while the issue queue is
     // full. The worst interval between successive events of either kind is the chain's figure.
     task accumulate_chain(input logic fmt, output int worst);
-      int bound;
-      int over;
-      int intervals;
-
       push_load(27, 64, 0, accumulate_vector(fmt), ORDER_IN_ORDER, 2);
       for (int k = 0; k < 8; k++) push_load(4 * (k / 2) + k % 2, 64, 0, accumulate_vector(fmt), ORDER_IN_ORDER, 2);
       wait_quiet();
@@ -2418,9 +2407,6 @@ package vfu_testbench_pkg;
       end
 
       worst = 0;
-      bound = 16 / madd_pipes;
-      over = 0;
-      intervals = 0;
       for (int i = ACCUMULATE_CHAIN_OPS / 2 + 1; i < ACCUMULATE_CHAIN_OPS; i++) begin
         int completion_interval;
         int acceptance_interval;
@@ -2429,18 +2415,11 @@ package vfu_testbench_pkg;
         acceptance_interval = measured_acceptances[i] - measured_acceptances[i - 1];
         if (completion_interval > worst) worst = completion_interval;
         if (acceptance_interval > worst) worst = acceptance_interval;
-        if (completion_interval > bound) over++;
-        if (acceptance_interval > bound) over++;
-        intervals += 2;
       end
       $display("ACCUMULATE fmt=%0d ops=%0d accepted=%0d..%0d completed=%0d..%0d worst_interval=%0d", fmt,
                ACCUMULATE_CHAIN_OPS, measured_acceptances[ACCUMULATE_CHAIN_OPS / 2],
                measured_acceptances[ACCUMULATE_CHAIN_OPS - 1], measured_completions[ACCUMULATE_CHAIN_OPS / 2],
                measured_completions[ACCUMULATE_CHAIN_OPS - 1], worst);
-      if (!check(over == 0)) begin
-        report($sformatf("BOUND accumulate chain (fmt %0d) dispatched every %0d cycles at worst, over the bound of %0d (16 / MADD_PIPES) in %0d of %0d intervals",
-                         fmt, worst, bound, over, intervals));
-      end
     endtask
 
     // A pair or chain that was not measured leaves its figure unprinted.
@@ -2449,13 +2428,12 @@ package vfu_testbench_pkg;
       return (latency > worst) ? latency : worst;
     endfunction
 
-    function void print_figure(string name, int value, int bound);
+    function void print_figure(string name, int value);
       if (!check(value >= 0)) begin
         report($sformatf("FIGURE %s not printed, since a case was not measured", name));
         return;
       end
       $display("FIGURE %s %0d", name, value);
-      if (value > bound) bound_failures.push_back($sformatf("%s %0d over %0d", name, value, bound));
     endfunction
 
     // TWO ARITHMETIC WRITERS OF ONE REGISTER
@@ -2684,8 +2662,8 @@ package vfu_testbench_pkg;
           end
         end
       end
-      print_figure("chained_operand_latency", direct_worst, CHAINED_LATENCY_BOUND);
-      print_figure("chained_routed_b_latency", routed_worst, CHAINED_LATENCY_BOUND);
+      print_figure("chained_operand_latency", direct_worst);
+      print_figure("chained_routed_b_latency", routed_worst);
 
       // consumer one element longer than its producer
       longer_worst = 0;
@@ -2693,7 +2671,7 @@ package vfu_testbench_pkg;
         chain_latency(1'b0, LONGER_LENGTHS[i], 0, LONGER_LENGTHS[i] + 1, latency);
         longer_worst = worse(longer_worst, latency);
       end
-      print_figure("chained_longer_consumer_latency", longer_worst, CHAINED_LATENCY_BOUND);
+      print_figure("chained_longer_consumer_latency", longer_worst);
 
       // vmadd v24 = v5 * v6 + v24 right behind a producer of v24
       accumulate_worst = 0;
@@ -2703,7 +2681,7 @@ package vfu_testbench_pkg;
           accumulate_worst = worse(accumulate_worst, latency);
         end
       end
-      print_figure("chained_accumulate_latency", accumulate_worst, CHAINED_LATENCY_BOUND);
+      print_figure("chained_accumulate_latency", accumulate_worst);
 
       // 64-element accumulate chains in steady state
       interval_worst = 0;
@@ -2713,7 +2691,7 @@ package vfu_testbench_pkg;
         accumulate_chain(1'(fmt), worst);
         interval_worst = worse(interval_worst, worst);
       end
-      print_figure("chained_accumulate_dispatch_interval", interval_worst, 16 / madd_pipes);
+      print_figure("chained_accumulate_dispatch_interval", interval_worst);
 
       // a dependent chain keeps the rate of independent operations
       for (int fmt = 0; fmt < 2; fmt++) begin
