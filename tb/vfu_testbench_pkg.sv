@@ -2313,6 +2313,8 @@ package vfu_testbench_pkg;
       issue_item_t consumer;
       operation_t op;
       string name;
+      longint reads_before;
+      int reads;
 
       case (operand)
         0: begin
@@ -2341,9 +2343,18 @@ package vfu_testbench_pkg;
       consumer = new_item(op);
       consumer.measure = 1'b1;
       measured_completions.delete();
+      reads_before = macro_read_edges(1'b1);
       issue_queue.push_back(producer);
       issue_queue.push_back(consumer);
       wait_quiet();
+
+      // The accumulating consumer is left out, since as built it dispatches only once its producer
+      // completes (the accumulate latency goal reports that) and then reads v24 from its bank.
+      reads = int'(macro_read_edges(1'b1) - reads_before);
+      if (operand != 4 && !check(reads == pair_bank_reads(vl, operand, consumer_vl))) begin
+        report($sformatf("chained %s operand (fmt %0d, vl %0d, consumer vl %0d) made %0d bank reads, expected %0d",
+                         name, fmt, vl, consumer_vl, reads, pair_bank_reads(vl, operand, consumer_vl)));
+      end
 
       latency = -1;
       if (check(measured_completions.size() == 2)) begin
@@ -2355,6 +2366,35 @@ package vfu_testbench_pkg;
         report($sformatf("%0d of 2 chained operations completed", measured_completions.size()));
       end
     endtask
+
+    // Bank reads of a pair from chain_latency. The producer's three operands and the consumer's other two
+    // are read once for every slot that a lane uses. The consumer reads a slot of v24 only where the
+    // producer leaves a half that it needs unwritten, and takes the rest from the bypass. A routed B
+    // operand needs both halves of every slot in all four lanes.
+    function int pair_bank_reads(int vl, int operand, int consumer_vl);
+      logic [1:0] written [4][8];
+      logic [1:0] needed [4][8];
+      int reads;
+
+      written = '{default: '{default: 2'b00}};
+      needed = '{default: '{default: 2'b00}};
+      for (int e = 0; e < vl; e++) written[element_lane(e)][element_slot(e)][e % 2] = 1'b1;
+      for (int e = 0; e < consumer_vl; e++) needed[element_lane(e)][element_slot(e)][e % 2] = 1'b1;
+      if (operand == 3) begin
+        for (int j = 0; j < 4; j++) begin
+          for (int p = 0; p < (consumer_vl + 7) / 8; p++) needed[j][p] = 2'b11;
+        end
+      end
+
+      reads = 0;
+      for (int j = 0; j < 4; j++) begin
+        for (int p = 0; p < 8; p++) begin
+          if (written[j][p] != 2'b00) reads += 3;
+          if (needed[j][p] != 2'b00) reads += ((needed[j][p] & ~written[j][p]) != 2'b00) ? 3 : 2;
+        end
+      end
+      return reads;
+    endfunction
 
     // Accumulator and factors hold values near one, so that the chain stays finite and every result
     // depends on each operation before it.
