@@ -1821,8 +1821,10 @@ Known misses and weaknesses
   and C, D and E wait behind it. The cache returns all 32 beats of B to E, each
   load's beats in a shuffled order, and then A's eight beats. A completes, and
   B, C, D and E dispatch in four consecutive cycles with every beat buffered.
-  The buffer drains B's beats, then C's, D's and E's, and the worst beat misses
-  6 cycles, as measured by the loads run.
+  The buffer drains B's beats, then C's, D's and E's. The loads run at
+  ab5b92e measures 24 cycles for the worst beat, beat 0 of E, which crosses
+  after the 24 beats of B, C and D (``bench_max_load_beat_latency_max_buffered``,
+  pending). Beats in order take at most 3 cycles.
 
 Verification
 ============
