@@ -1811,11 +1811,13 @@ Known misses and weaknesses
   that lookahead in a module-level check of 3,000 loads per seed. A stale beat
   whose entry and index match costs a cycle as well, since the epoch is not
   decoded.
-* Load data misses the limit of 6 cycles once five or more dispatched loads
-  have beats in the buffer at once. The crossbar carries one beat per cycle,
-  and a beat must cross no later than the fourth cycle after its start cycle,
-  so every such load would need one crossing in every four cycles, and no drain
-  order keeps the limit. The case is VLOAD A of ``v``, then VLOAD B of ``v``
+* Load data misses the limit of 6 cycles when dispatched loads have their
+  beats waiting in the buffer together. The buffer serves a load under way
+  before it starts another, so beat 0 of the second of two such loads already
+  waits for all eight beats of the first. No drain order keeps the limit once
+  five or more such loads wait at once, because the crossbar carries one beat
+  per cycle and a beat must cross no later than the fourth cycle after its
+  start cycle. The case is VLOAD A of ``v``, then VLOAD B of ``v``
   and VLOADs C, D and E of ``v+1``, ``v+2`` and ``v+3``, each of 64 elements
   with its own entry. B waits for A at the head of the issue queue (WAW, load),
   and C, D and E wait behind it. The cache returns all 32 beats of B to E, each
