@@ -1801,10 +1801,11 @@ Known misses and weaknesses
   latency limits as one pipe does. The workload run measures 7.97 multiply-adds
   per cycle against 8 and fails that check. The arithmetic, conflicts and
   scalar runs pass with two pipes.
-* With loads streaming, the conflicts run on the RTL of 175d0c9 measures
-  routed-B VMADDs at 4.0 multiply-adds per cycle with one pipe, the rate of
-  direct VMADDs, and at 6.4 with two pipes, 80% of the direct rate of 8. The S
-  reads that feed them lose bank arbitration to streams A and C.
+* With loads streaming, the conflicts run at 48d6c33 (sign-off's seed)
+  measures routed-B VMADDs at 3.88 multiply-adds per cycle with one pipe, 97%
+  of the direct rate of 4, and at 6.40 with ``MADD_PIPES`` set to 2, 80% of
+  the direct rate of 8. The S reads that feed them lose bank arbitration to
+  streams A and C.
 * ``ld_ready_o`` also falls for a cycle after a beat is taken that will go
   straight while the beat after it is buffered. On beats returned in random
   order this costs load-port throughput, about 11% more cycles than without
