@@ -105,11 +105,10 @@ endef
 
 # Both levels are filled after their repair on the extracted wires. The top
 # has two clocks, and hold between them is repaired in a fast-corner
-# session of its own after that. The top's last stage before fill mends
-# slew on the extracted wires, with new buffers and the changed nets routed
-# again.
+# session of its own after that. The top's last stage before fill swaps
+# clock gates whose enable check misses setup, in place.
 FILL_SOURCE_vfu_lane = 5_4_eco
-FILL_SOURCE_kelso_vfu = 5_6_eco_slew
+FILL_SOURCE_kelso_vfu = 5_6_eco_gates
 
 $(eval $(call flow_level,vfu_lane,floorplan_lane,pdn_lane,cts))
 $(eval $(call flow_level,kelso_vfu,floorplan_top,pdn_top,cts_top))
@@ -117,7 +116,15 @@ $(eval $(call flow_level,kelso_vfu,floorplan_top,pdn_top,cts_top))
 $(FLOW_BUILD)/kelso_vfu/5_5_eco_clocks.odb: $(FLOW_BUILD)/kelso_vfu/5_4_eco.odb flow/scripts/eco_clocks.tcl
 	$(call flow_stage,kelso_vfu,eco_clocks,5_5_eco_clocks)
 
-# Slew on the extracted wires, with the changed nets routed again.
+# Clock gates whose enable check misses setup, swapped in place.
+$(FLOW_BUILD)/kelso_vfu/5_6_eco_gates.odb: $(FLOW_BUILD)/kelso_vfu/5_5_eco_clocks.odb flow/scripts/eco_gates.tcl
+	$(call flow_stage,kelso_vfu,eco_gates,5_6_eco_gates)
+
+# Slew on the extracted wires, with the changed nets routed again. This stage
+# is not part of the build: a new session's detailed routing finds about 390
+# metal spacing violations on the top's routed database without any change
+# (run T37), so its patch cannot be routed clean. It runs when
+# FILL_SOURCE_kelso_vfu=5_6_eco_slew is given on the make command line.
 $(FLOW_BUILD)/kelso_vfu/5_6_eco_slew.odb: $(FLOW_BUILD)/kelso_vfu/5_5_eco_clocks.odb flow/scripts/eco_slew.tcl
 	$(call flow_stage,kelso_vfu,eco_slew,5_6_eco_slew) NUM_CORES=$(ROUTE_THREADS_kelso_vfu)
 
