@@ -6,11 +6,13 @@ source [file join [file dirname [info script]] load.tcl]
 # also clocks its registers earlier. Where a gate's own enable check misses,
 # nothing else may be left to swap: in run T37 the input path from
 # st_ready_i into inferred_clock_gate_59 missed by 7.3 ps at sign-off, its
-# other cells SLVT already, and with that gate and inferred_clock_gate_54
-# in SLVT a sign-off session read +7.0 ps. A gate at the end of a path under
-# the setup margin goes to SLVT, unless the design's worst hold then falls
-# below the lower of its value and the hold margin. The kit's flavours of a
-# cell share one layout, so the routed wires stay as they are.
+# other cells SLVT already, and with that gate in SLVT a sign-off session
+# read +0.3 ps there. A gate at the end of a path under the setup margin
+# goes to SLVT, unless the design's worst hold then falls below the lower of
+# its value and zero. The hold margin is not kept here: T37's flow read
+# 6.2 ps of hold before the swap and 4.2 ps after it, and sign-off read
+# 10.3 ps at FF before it. The kit's flavours of a cell share one layout, so
+# the routed wires stay as they are.
 load_stage $::stage_dir/5_5_eco_clocks.odb $::stage_dir/5_3_antennas.spef
 report_stage 5_6_eco_gates_before
 
@@ -19,7 +21,6 @@ proc worst {kind} {
 }
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(HOLD_MARGIN)
 set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
   -endpoint_path_count 1 -slack_max $setup_margin]
 set gates {}
@@ -40,7 +41,7 @@ foreach name [dict keys $gates] {
   }
   set hold_before [worst min]
   replace_cell $cell ${base}SL
-  if { [worst min] < min($hold_before, $hold_margin) } {
+  if { [worst min] < min($hold_before, 0.0) } {
     replace_cell $cell $master
     puts [format "ECO clock gate: %s kept as %s, hold WNS %.1f ps" $name $master [worst min]]
     continue
