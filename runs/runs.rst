@@ -715,6 +715,34 @@ judged before the tree. Overflow and DRC counts exist only after routing.
      - 0
      - 0 from the router of the routing stage, 0 at sign-off
      - 3,610.4 (cells of the top alone)
+   * - L27
+     - ``vfu_lane``
+     - 175d0c9 (flow of d5e4cc6), a clone with an empty build folder
+     - to GDS and views; SIGNOFF PASS, 27 checks passed, at 48d6c33 and
+       again in ``make signoff`` at d5e4cc6 with ``--record``
+     - +19.2
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 from the router, 0 at sign-off
+     - 3,430.0
+   * - T37
+     - ``kelso_vfu``
+     - 175d0c9 (flow of db508e1 to 5_5, then d5e4cc6), on the views of L27
+     - the slew stage's routed patch was stopped at 397 violations after its
+       second pass; a new session read 389 on the 5_5 database with no
+       change. Finished first from 5_5: setup -7.3 ps at sign-off on
+       ``st_ready_i`` into ``inferred_clock_gate_59``, clock slew at TT
+       passes. Then from the gate stage (that gate to SLVT in place):
+       SIGNOFF OPEN at d5e4cc6, 27 checks passed, five latency goals open;
+       every project check passes (flat setup +15.0 ps, flat hold +1.6 ps,
+       flat core skew 91.9 ps)
+     - +0.8
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 from the router of the routing stage, 0 at sign-off
+     - 3,662.4 (cells of the top alone)
 
 Records: ``sizing.rst`` (the pipe count), ``placement.rst`` (runs L1 to T5),
 ``lane_route.rst`` (runs 5 to 7 of the lane's tree and routing, and the
@@ -728,14 +756,17 @@ T22 and T23, cut off, and L18 and T24), ``ninth_pass.rst`` (runs L19 and
 T25 to T28), ``tenth_pass.rst`` (runs T30, L20, T29, L21 and T31), ``eleventh_pass.rst``
 (the chained operand latency measured, and sign-off with that bench),
 ``twelfth_pass.rst`` (the low-half bypass, runs L22 to L25 and T32 to T34),
-``thirteenth_pass.rst`` (fixed outlines, the top's trunk, runs L26, T35 and T36). The
+``thirteenth_pass.rst`` (fixed outlines, the top's trunk, runs L26, T35 and T36),
+``fourteenth_pass.rst`` (BIST behind an accepted word, strict bench checks,
+the top's gate stage, runs L27 and T37). The
 pictures in
-``pictures/`` show the placed top of run T9 (T11 to T14 start from that
-placement), the routed top of T36 and the routed lane of L26, drawn by
+``pictures/`` show the placed and routed top of T37 and the placed and
+routed lane of L27 (the routed lane is L26's file byte for byte), drawn by
 ``scripts/layout_picture.tcl`` at 0.2 um a pixel; L15 changes only the
 lane's threshold-voltage flavours, so its layout is that of L12, and the
 picture drawn from L16's final database is the same file byte for byte.
-The placed lane is that of L8. The routed tops of T13, T17, T19, T21, T24 and T28 are in
+The placed top of T9 and the placed lane of L8 are in the history of the
+placed pictures. The routed tops of T13, T17, T19, T21, T24 and T28 are in
 the history of ``pictures/kelso_vfu_routed.png``; T19 swaps cells in place
 on T18's layout, and its picture is T18's byte for byte. L17's databases
 are L16's. The routed top of T29 and the routed lane of L12 (the lane's

@@ -8,93 +8,82 @@ data cache. The top level, `kelso_vfu`, holds four copies of the hardened lane
 and an AXI4-Lite slave, with 20 `fakeregfile_64x64` macros in all. It is built
 on ASAP7 for 850 MHz (1.176 ns).
 
-![Routed top level, run T36](runs/pictures/kelso_vfu_routed.png)
+![Routed top level, run T37](runs/pictures/kelso_vfu_routed.png)
 
-## Release 1.0
+## Sign-off state
 
-**Release 1.0 is not signed off.** It goes out from the best routed
-databases, lane run L26 and top run T36 (`runs/thirteenth_pass.rst`), built
-by one `make signoff` of 5ee3def in a clone whose build folder started
-empty. The top's last repair stage could not route on T36's database, so
-that run was restarted there at 0696f3a and finished from the stage before
-it (`FILL_SOURCE_kelso_vfu=5_5_eco_clocks`), and its sign-off steps ran with
-`SIGNOFF_RECORD=--record` at 8e87b7b, which adds documents and the hand-off
-and power scripts only. The tag `v1.0` is the commit that adds these
-records. The lane gives SIGNOFF PASS. The top gives SIGNOFF FAIL on five
-items, all in `signoff/pending`:
+**The design is not signed off.** The current build is lane run L27 and top
+run T37 (`runs/fourteenth_pass.rst`), laid out from 175d0c9's RTL in a
+clone whose build folder started empty, with each stage run by the flow
+scripts of d5e4cc6, and signed off by `make signoff SIGNOFF_RECORD=--record`
+at d5e4cc6. The lane's detailed routing was run twice side by side for ten
+minutes by a second make in the same folder (see the run record). No clean
+rebuild at d5e4cc6 has been run.
+
+The lane gives SIGNOFF PASS (27 checks). The top gives SIGNOFF OPEN: 27
+checks pass, timing, DRC, LVS, IR, mutants and coverage among them, and the
+goals check stands open on five latency goals, all in `signoff/pending`:
 
 - A routed B operand reaches its consumer in 13 cycles against 8, and a
   consumer one element longer than its producer in 11. The pending bits
   cover whole slots, and the routed word passes the S queue register and
   the lanes' routed-B input register. A change for both is specified
-  (`doc/specification.rst`, reviewed in `doc/design_review.rst`) but not
-  built; with one pipe the routed case can reach 9, not 8.
-- The accumulate goals have no figure, since the chaining run of this
-  commit does not measure them. The later chaining run measures 18 cycles
-  against 8 and an interval of 32 against 16 on the same RTL, because the
-  dispatch rules hold an accumulating VMADD until its producer completes.
-- Clock slew at TT is 64.9 ps against 60 at 6 of 3,092 top register clock
-  pins. The last repair stage enlarges that leaf buffer, and it was left
-  out of T36.
+  (`doc/specification.rst`, "Operand latency change (specified, not
+  built)") but not built; with one pipe the routed case can reach 9, not 8.
+- An accumulating VMADD reaches its operand in 18 cycles against 8, and an
+  accumulate chain dispatches every 32 cycles against 16, because the
+  dispatch rules hold an arithmetic operation while an in-flight one
+  writes or reads its `vd`.
+- Load data reaches its bank in up to 24 cycles against 6 when several
+  dispatched loads have all their beats buffered (the loads run), because
+  the buffer serves a load under way before it starts another. Beats in
+  order take 3 cycles.
 
-Every project check passes on L26 and T36: flat timing, flat clock
+Every project check passes on L27 and T37: flat timing, flat clock
 insertion and skew, power ratios, the IR sum, cell targets, scan shift
-through all 74 chains and the four-state reset check. The hand-off views
-(`make handoff`), `doc/power.rst` and the measured blocks of
-`doc/integration.rst` come from this build.
+through all 74 chains and the four-state reset check.
 
-### Since release 1.0
-
-The main branch adds, after `v1.0`, work that no flow run has used yet:
-
-- The specification of the operand latency change (pending bits per half,
-  arithmetic after arithmetic ordered by the lanes, a chained routed B
-  operand through the register path in one cycle), the sequencer model
-  with the new rules (`make model`), and its review (`doc/design_review.rst`,
-  rows L1 to L4, three fixed in the text). The RTL is not written.
-- The chaining run holds every chained latency to 8 cycles and the
-  accumulate interval to 16 / MADD_PIPES, and measures the accumulate
-  cases. On the current RTL it fails on four bounds (routed B 13, longer
-  consumer 11, accumulate 18, interval 32), so the bench's chaining run
-  stands in `signoff/pending` at both levels until the change is built.
-  Coverage and mutants cannot run while that run fails, so on main they
-  stand pending too; both passed on release 1.0 (L26, T36). It
-  also holds the model's counterexamples and the review's cases, which pass.
-- The top's tree stage balances its registers again after the lanes' delay
-  (fc0e5e6).
+Release 1.0 (tag `v1.0`, d300ceb) went out from runs L26 and T36 and is
+not signed off either; this build supersedes it. It holds the BIST repair
+below, and no earlier ECO script or metal patch exists outside the flow.
+The top's slew stage with a routed patch (`flow/scripts/eco_slew.tcl`) is
+no longer part of the build; it runs at d5e4cc6 when
+`FILL_SOURCE_kelso_vfu=5_6_eco_slew` is given to make, and its patch cannot
+be routed clean (see the run record).
 
 ## Targets and results
 
-Figures come from L26 and T36 unless named otherwise. Sign-off figures are
+Figures come from L27 and T37 unless named otherwise. Sign-off figures are
 the sign-off command's; the others come from the project's scripts on both
 final databases.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Timing closed in every mode, SS with OCV, hold at FF | met. Lane: setup +19.2 ps, hold +1.6 ps (SIGNOFF PASS). Top: setup +22.1 ps, hold +2.9 ps in every mode. Flat across both: setup +8.9 ps, hold +1.6 ps (`make flat-timing-check`) | L26, T36 |
-| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | core 548.8 ps with 69.6 ps of skew, AXI 491.6 ps with 18.4 ps, flat over all registers at SS; means 23.0 ps apart (`make clock-insertion-check`). Clock slew at the top **missed** at TT (64.9 ps against 60, 6 pins) | L26, T36 |
-| Idle standard-cell power at most 15% of full load | met: 13.4% (5.102 of 38.147 mW), bench activity replayed on both final netlists at SS | L26, T36 |
-| Lane-0 scalar workload power at most 40% of full load | met: 24.9% (9.515 of 38.147 mW) | L26, T36 |
-| At least 90% of flops behind clock gates | 99.0% (14,716 of 14,864 flops) | L26, T36 |
+| Timing closed in every mode, SS with OCV, hold at FF | met. Lane: setup +19.2 ps, hold +1.6 ps (SIGNOFF PASS). Top: setup +0.8 ps, hold +4.0 ps in every mode. Flat across both: setup +15.0 ps, hold +1.6 ps (`make flat-timing-check`) | L27, T37 |
+| Core clock insertion at most 595 ps, AXI clock 714 ps, skew 100 ps | met: core 567.1 ps with 91.9 ps of skew, AXI 481.3 ps with 17.6 ps, flat over all registers at SS; means 28.5 ps apart (`make clock-insertion-check`). Clock slew passes at every corner | L27, T37 |
+| Idle standard-cell power at most 15% of full load | met: 13.5% (5.130 of 38.114 mW), bench activity replayed on both final netlists at SS | L27, T37 |
+| Lane-0 scalar workload power at most 40% of full load | met: 25.0% (9.547 of 38.114 mW) | L27, T37 |
+| At least 90% of flops behind clock gates | 99.0% (14,716 of 14,864 flops) | L27, T37 |
 | No SRAM enable active when idle | no macro clock edge while idle in the `idle` bench run | bench `idle` |
-| Static IR drop at most 3% at 1.25x full load | met: sum 1.15% on VDD and 1.19% on VSS at 1.25 times (lane 0.29% and 0.28%, top 0.63% and 0.67% at full load) (`make ir-sum-check`) | L26, T36 |
-| SLVT at most 28% of cells | 24.3% (31,620 of 130,039 cells, the lane counted four times) | L26, T36 |
+| Static IR drop at most 3% at 1.25x full load | met: sum 1.14% on VDD and 1.19% on VSS at 1.25 times (lane 0.29% and 0.28%, top 0.62% and 0.67% at full load) (`make ir-sum-check`) | L27, T37 |
+| SLVT at most 28% of cells | 24.5% (31,955 of 130,610 cells, the lane counted four times) | L27, T37 |
 | Eight multiply-adds per cycle (four per pipe) | 4.00 per cycle with the one pipe built (`madd_rate_vs_plan` passes) | bench `workload` |
-| A result reaches a dependent operand in at most 8 cycles | direct A, B and C operands 8; **missed**: routed B 13, a consumer one element longer 11, accumulate 18 and its interval 32 against 16 (the last two from the later chaining run) | bench `chaining`, T36 |
-| Load data reaches its bank in at most 6 cycles | worst 3 cycles in order and 4 buffered over the runs that print them (goals pass) | bench, T36 |
-| Outline fixed at RTL freeze | lane 62.64 x 123.93 um (7,763 um2), top 308.88 x 169.02 um (52,207 um2, 1.83:1); goals pass | L26, T36 |
-| Lane 53% at floorplan, channels at most 12 um | the RTL fills 51.8% of the fixed lane core at floorplan; channels of 10 um | L26, T36 |
-| Lane about 24,000 cells, top about 18,000 of its own | lane 22,254 logic cells; top 19,832 synthesized cells with buffers and ties (sign-off's `synth_cells`) | L26, T36 |
-| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 183 or 184 flops; top 8 of 353 and 2 AXI chains of 133; all 74 shift through in simulation of both final netlists | L26, T36 |
+| A result reaches a dependent operand in at most 8 cycles | direct A, B and C operands 8; **missed**: routed B 13, a consumer one element longer 11, accumulate 18 and its interval 32 against 16 | bench `chaining`, T37 |
+| Load data reaches its bank in at most 6 cycles | **missed**: 24 cycles for beat 0 of the last of four loads whose beats are all buffered; beats in order 3 | bench `loads`, T37 |
+| Outline fixed at RTL freeze | lane 62.64 x 123.93 um (7,763 um2), top 308.88 x 169.02 um (52,207 um2, 1.83:1); goals pass | L27, T37 |
+| Lane 53% at floorplan, channels at most 12 um | the RTL fills 51.8% of the fixed lane core at floorplan; channels of 10 um | L27, T37 |
+| Lane about 24,000 cells, top about 18,000 of its own | lane 22,254 logic cells; top 19,856 synthesized cells with buffers and ties (sign-off's `synth_cells`) | L27, T37 |
+| Scan chains of at most 400 flops (AXI at most 200) | lane 16 chains of 183 or 184 flops; top 8 of 353 and 2 AXI chains of 133; all 74 shift through in simulation of both final netlists | L27, T37 |
 
 ## Status
 
 RTL freeze is declared, and the outlines of freeze are fixed figures in
-the floorplans. Three RTL changes have been made since the freeze, each for
+the floorplans. Four RTL changes have been made since the freeze, each for
 a report, a review or a failing test: 143839f (an issue queue push in the
-first cycle of an AXI4-Lite reset), dde91f4 (the store path's select), and
-62ad2d1 with 0b200b1 (the lane's bypass of a low half alone). The next one,
-for the operand latencies, is specified and reviewed, with bench cases for
+first cycle of an AXI4-Lite reset), dde91f4 (the store path's select),
+62ad2d1 with 0b200b1 (the lane's bypass of a low half alone) and 175d0c9
+(BIST started with a word accepted at the edge at which it left its wait).
+The operand latency change is specified and reviewed, with bench cases for
 the model's counterexamples and the review's findings, but not written.
 
 Closed:
@@ -102,8 +91,9 @@ Closed:
   tables (`doc/`).
 - Full-size RTL of both levels with one multiply-add pipe per lane.
 - Self-checking testbench of twelve runs, passing at both levels on RTL and
-  on the synthesized and final netlists, memory BIST included, in L26 and
-  T36. Coverage and mutants pass at both levels (survivors below).
+  on the synthesized and final netlists, memory BIST included, in L27 and
+  T37. The chaining run checks function only and the goals judge the
+  latencies. Coverage and mutants pass at both levels (survivors below).
 - Murphi models of the load-return messages and the sequencer pipeline,
   the latter also with the specified rules (`make model`, outside CI).
 - A formal proof on the RTL of the unit idle flag's redundant term
@@ -112,31 +102,36 @@ Closed:
 - The flow from RTL to GDS and hand-off views at both levels, with fixed
   outlines, the top's trunk with a leaf buffer above each lane pin, and the
   top's and lanes' registers balanced to one target at the tree stage.
-- The lane: SIGNOFF PASS in L26.
-- Flat setup and flat core clock skew, open after L25 and T33 (-22.4 ps,
-  110.7 ps), now pass (+8.9 ps, 69.6 ps).
+- The lane: SIGNOFF PASS in L27. The top: every sign-off check but the
+  goals passes in T37, the top's clock slew at TT included.
 - `make handoff` collects both levels' GDS, LEF, Liberty at SS, TT and FF,
   netlists, SPEF, sign-off SDC for each mode, scan chain lists and a
-  manifest under `build/handoff/`.
+  manifest under `build/handoff/`. It was last run on L26 and T36.
 
 Open:
-- The latency goals and the top's clock slew, as listed above.
-- The top's last repair stage left 392 routing violations on T36's
-  database, with a partial and with a full re-route, next to clock buffers,
-  clock gates and scan flops that it did not change. The cause is not
-  found (`runs/thirteenth_pass.rst`).
-- The second balance of the top's registers after the lanes' delay
-  (fc0e5e6, on main) has not been in a run.
-- Hold at FF is met by 1.6 ps at the lane and flat, and 2.9 ps at the top,
-  so there is little margin.
+- The five latency goals, as listed above.
+- A new OpenROAD session's detailed routing reads about 390 metal spacing
+  violations (M1 and M2) into the top's routed database with no change at
+  all (T37: 389), where the routing stage ended at 0 and sign-off's routing
+  and DRC checks pass. The cause is not found, so the top cannot take a
+  repair that needs new cells, and its last stage swaps cells in place only
+  (`runs/fourteenth_pass.rst`).
+- Setup at the top is met by 0.8 ps, on the enable check of a clock gate
+  from `st_ready_i`, after that gate's swap to SLVT. Hold at FF is met by
+  1.6 ps at the lane and flat and 4.0 ps at the top, and flat core clock
+  skew is 91.9 ps against 100, so there is little margin.
 - The top's Liberty view has no arcs on the `s_axi_*` pins, since
   `write_timing_model` leaves out the internally generated `axi_clk`
   (`doc/integration.rst`).
 - Macro power is counted twice at sign-off (the view's own energy and the
   1.0 mW figure), so sign-off power and IR drop are overstated
   (`doc/power.rst`).
-- Other known misses in `doc/specification.rst`: the routed-B rate (3.88
-  per cycle) and the two-pipe workload (not built).
+- `doc/power.rst` and the measured blocks of `doc/integration.rst` still
+  give the figures of L26 and T36, as their headings say.
+- Other known misses in `doc/specification.rst`: the routed-B rate with
+  loads streaming (the conflicts run: 3.88 multiply-adds per cycle with one
+  pipe, 97% of the direct 4; 6.40 with two pipes in a scratch copy, 80% of
+  the direct 8) and the two-pipe configuration (not built).
 - Mutant survivors, none seen at the ports: at the top, 15 (a bank read
   enable term that only differs while `test_mode` is high) and 111 (the load
   buffer's term in the idle flag, which `make formal` proves redundant); at
@@ -146,6 +141,19 @@ Open:
   refuses, so it was not kept.
 
 Weaknesses found and resolved or explained:
+- `unit_idle`, on which BIST leaves its wait, was made of registered state
+  only, and `iss_ready_o` is still high in the core cycle after the edge
+  that takes a BIST request. A word accepted at the edge at which
+  `s_axi_bvalid` rises therefore ran during BIST on its data. Fixed in
+  175d0c9; the bist run's cases at that edge fail without it.
+- The chaining run failed its own checks on the latency bounds that the
+  goals judge, so coverage and mutants could not run and a wrong chained
+  result would have landed unseen. It now checks function only, and a bank
+  read count per chained pair catches the three lane mutants that only
+  slowed a chained consumer.
+- The load latency figure was taken for beats returned in order only and
+  with an allowance for other loads' beats. Every beat is now measured from
+  its start cycle without it, and the miss is listed.
 - The issue queue pushed on `iss_valid_i` and its ready register, while
   `iss_ready_o` also falls in the first core cycle of an AXI4-Lite reset,
   so an operation offered in that cycle was taken twice. No bench run
@@ -271,8 +279,7 @@ spoiled lane), the top's synthesis and `signoff run --early` on both levels.
 | `doc/` | specification and notes |
 | `runs/` | run table, run records, pictures |
 
-The figures above come from lane run L26 and top run T36
-(`runs/thirteenth_pass.rst`), made by one `make signoff` of 5ee3def in a
-clone whose build folder started empty, restarted in the top's last repair
-stage at 0696f3a and finished at 8e87b7b as told in the release section,
-with sign-off run with `--record` in that run.
+The figures above come from lane run L27 and top run T37
+(`runs/fourteenth_pass.rst`), laid out from 175d0c9's RTL in a clone whose
+build folder started empty, with the stage scripts of d5e4cc6, and signed
+off by `make signoff` at d5e4cc6 with `--record`.
