@@ -172,9 +172,14 @@ same figures.
 
 Scan shift passed through all 74 chains of both final netlists, and the
 four-state reset check passed. Flat core skew grew from 69.6 to 91.9 ps
-and is now within 8.1 ps of its limit. The second balance of the top's
-registers is new in this run, but the growth was not traced to a branch,
-so its cause is open. Setup at the
+and is now within 8.1 ps of its limit. By level at SS (integration notes,
+Clocks), the top's registers now sit at a mean of 526.1 ps and a latest of
+567.1 ps (T36: 505.8 and 534.8), while the lanes' means lie between 498.5
+and 508.3 ps (T36: 504.6 to 522.2), so the flat maximum is the top's. The
+second balance, new in this run, aimed the top's registers at 518.0 ps
+against the lanes' 514.3 ps at the tree stage, and after routing they came
+out later and the lanes earlier than that. Which branches moved was not
+traced. Setup at the
 top is met by 0.8 ps on the gate enable path above, so the top has almost
 no setup margin left. The hand-off set (``make handoff``) was not built
 from this build.
