@@ -106,7 +106,9 @@ Closed:
   goals passes in T37, the top's clock slew at TT included.
 - `make handoff` collects both levels' GDS, LEF, Liberty at SS, TT and FF,
   netlists, SPEF, sign-off SDC for each mode, scan chain lists and a
-  manifest under `build/handoff/`. It was last run on L26 and T36.
+  manifest under `build/handoff/`; it was run on L27 and T37 at d5e4cc6
+  (26 files). `doc/power.rst` and the measured blocks of
+  `doc/integration.rst` come from the same build (`make doc-figures`).
 
 Open:
 - The five latency goals, as listed above.
@@ -126,8 +128,6 @@ Open:
 - Macro power is counted twice at sign-off (the view's own energy and the
   1.0 mW figure), so sign-off power and IR drop are overstated
   (`doc/power.rst`).
-- `doc/power.rst` and the measured blocks of `doc/integration.rst` still
-  give the figures of L26 and T36, as their headings say.
 - Other known misses in `doc/specification.rst`: the routed-B rate with
   loads streaming (the conflicts run: 3.88 multiply-adds per cycle with one
   pipe, 97% of the direct 4; 6.40 with two pipes in a scratch copy, 80% of
