@@ -181,5 +181,5 @@ against the lanes' 514.3 ps at the tree stage, and after routing they came
 out later and the lanes earlier than that. Which branches moved was not
 traced. Setup at the
 top is met by 0.8 ps on the gate enable path above, so the top has almost
-no setup margin left. The hand-off set (``make handoff``) was not built
-from this build.
+no setup margin left. ``make handoff`` and ``make doc-figures`` ran on this
+build at d5e4cc6.
