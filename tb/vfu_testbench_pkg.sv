@@ -37,6 +37,9 @@ package vfu_testbench_pkg;
   localparam int HALF_SLOT_DELAYS [4] = '{4, 6, 8, 10};      // load acceptance to beat, plus the slot's issue offset
   localparam int HALF_SLOT_GAPS [3] = '{0, 4, 8};
 
+  // BIST LENGTH
+  localparam int BIST_READY_CYCLES = 1284;          // start of BIST to iss_ready_o high again
+
   // HELD LOAD BEAT
   localparam int HELD_BEAT_DELAYS = 32;              // cycles after the consumer's acceptance
 
@@ -316,6 +319,18 @@ package vfu_testbench_pkg;
     int macro_bank [int];
     bit bist_window = 1'b0;
     logic [63:0] bist_rows_written [int];
+
+    // BIST TIMING
+    localparam int TIMING_IDLE = 0;
+    localparam int TIMING_ARMED = 1;
+    localparam int TIMING_RUNNING = 2;
+
+    int timing_state = TIMING_IDLE;
+    string timing_name = "";
+    bit timing_previous_bvalid = 1'b0;
+    int timing_request_edge = -1;           // B, the rise of s_axi_bvalid
+    int timing_ready_edge = -1;
+    int last_completion_edge = -1;
 
     function int path_lane(string path);
       for (int i = 0; i + 4 <= path.len(); i++) begin
@@ -950,6 +965,7 @@ package vfu_testbench_pkg;
 
       if (in_core_reset(cycle)) return;
       completions++;
+      last_completion_edge = cycle - 1;     // the pulse sampled for this edge began at the one before
       tag = int'(sampled_cpl_tag);
       if (!check(outstanding.exists(tag))) begin
         report($sformatf("completion of tag %0d, which is not outstanding", tag));
@@ -1089,6 +1105,7 @@ package vfu_testbench_pkg;
       if (sampled_st_valid && st_ready_i) store_beat_seen();
       store_hold_rule();
       if (sampled_cpl_valid) completion_seen();
+      bist_timing();
       reset_rules();
 
       if (core_rst_n && core_reset_request) begin
@@ -3811,9 +3828,62 @@ package vfu_testbench_pkg;
       bist_window = 1'b1;
     endfunction
 
+    // BIST TIMING
+    // BIST starts at the later of B and C + 2, where B is the edge at which s_axi_bvalid of the request rises
+    // and C the last edge at which cpl_valid_o rose before iss_ready_o is high again. No operation is taken
+    // after B until then, so every such completion belongs to one accepted up to B. Every request of the
+    // bist run is timed, since none of them meets a reset.
+    function void bist_timing_arm(string what);
+      if (!check(timing_state == TIMING_IDLE)) report($sformatf("%s: BIST request timed before %s ended", what, timing_name));
+      timing_name = what;
+      timing_request_edge = -1;
+      timing_ready_edge = -1;
+      timing_previous_bvalid = 1'b1;        // the last write's response may still be in the sample
+      timing_state = TIMING_ARMED;
+    endfunction
+
+    function void bist_timing();
+      int start;
+
+      if (timing_state == TIMING_ARMED) begin
+        if (sampled_bvalid && !timing_previous_bvalid) begin
+          timing_request_edge = cycle - 1;  // sampled at the core edge after the axi_clk edge that raised it
+          timing_state = TIMING_RUNNING;
+        end
+        timing_previous_bvalid = sampled_bvalid;
+      end
+
+      // the first high iss_ready_o from B on ends the low stretch
+      if (timing_state == TIMING_RUNNING && sampled_iss_ready) begin
+        timing_ready_edge = cycle - 1;
+        start = timing_request_edge;
+        if (last_completion_edge + 2 > start) start = last_completion_edge + 2;
+        if (!check(timing_ready_edge == start + BIST_READY_CYCLES)) begin
+          report($sformatf("%s: iss_ready_o low from edge %0d and high again from edge %0d, expected %0d (start %0d, last completion %0d)",
+                           timing_name, timing_request_edge, timing_ready_edge, start + BIST_READY_CYCLES, start,
+                           last_completion_edge));
+        end
+        if (verbose) begin
+          $display("BIST timing, %s: s_axi_bvalid rose at edge %0d, last completion at %0d, start at %0d, iss_ready_o high again from %0d (start + %0d)",
+                   timing_name, timing_request_edge, last_completion_edge, start, timing_ready_edge,
+                   timing_ready_edge - start);
+        end
+        timing_state = TIMING_IDLE;
+      end
+    endfunction
+
+    function void bist_timing_done(string what);
+      if (!check(timing_state == TIMING_IDLE && timing_ready_edge >= 0)) begin
+        report($sformatf("%s: iss_ready_o not seen high again after the request (s_axi_bvalid rose at edge %0d)", what,
+                         timing_request_edge));
+      end
+      timing_state = TIMING_IDLE;
+    endfunction
+
     task run_bist(input logic [19:0] expected_fail, input logic [19:0] fail_mask, input string what,
                   input bit check_cleared = 1'b0);
       bist_arm();
+      bist_timing_arm(what);
       expect_write(ADDRESS_BIST_CTRL, 32'd1, RESP_OKAY, {what, ": BIST_CTRL"});
       bist_finish(expected_fail, fail_mask, what, check_cleared);
     endtask
@@ -3877,6 +3947,7 @@ package vfu_testbench_pkg;
       bist_window = 1'b0;
       wait_cycles(4);
       if (!check(sampled_iss_ready)) report({what, ": iss_ready_o low after BIST"});
+      bist_timing_done(what);
 
       for (int m = 0; m < vfu_observe_pkg::macro_path.size(); m++) begin
         if (!check(bist_rows_written.exists(m) && bist_rows_written[m] == '1)) begin
@@ -3911,6 +3982,7 @@ package vfu_testbench_pkg;
       load_operation = last_tag;
       wait_cycles(4);
       writes_before = macro_write_edges();
+      bist_timing_arm("BIST behind a load");
       expect_write(ADDRESS_BIST_CTRL, 32'd1, RESP_OKAY, "BIST behind a load: BIST_CTRL");
       wait_cycles(40);
       if (!check(!sampled_iss_ready)) report("BIST behind a load: iss_ready_o high after the request");
@@ -3938,6 +4010,7 @@ package vfu_testbench_pkg;
       wait_cycles(4);
       bist_window = 1'b0;
       if (!check(sampled_iss_ready)) report("BIST behind a load: iss_ready_o low after BIST");
+      bist_timing_done("BIST behind a load");
 
       // the run leaves every register at all ones
       registers_ones();
@@ -3990,6 +4063,7 @@ package vfu_testbench_pkg;
       rise_edge = -1;
       bist_arm();
       if (!check(!sampled_bvalid)) report({what, ": s_axi_bvalid high before the request"});
+      bist_timing_arm(what);
       fork
         axi_write_timed(ADDRESS_BIST_CTRL, 32'd1, 4'h1, 0, 0, 0, response);
 
