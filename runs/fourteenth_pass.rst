@@ -32,6 +32,11 @@ fail and the earlier ones pass::
 
 With ``MADD_PIPES`` set to 2 in a scratch copy the same cases fail (242
 checks). On 175d0c9 the run passes with both pipe counts, seeds 1 to 5.
+After the sign-off run below, the bist run also checks from the port edges
+that BIST starts at the later of ``B`` and ``C + 2`` and that ``iss_ready_o``
+is high again 1,284 core cycles after the start (interface notes, BIST);
+all 19 requests of seed 1 give exactly 1,284, and the check fails on an
+expected 1,283 and on a scratch RTL that ends BIST a cycle later.
 
 The bench's latency checks
 --------------------------
