@@ -48,8 +48,8 @@ insertion and skew, power ratios, the IR sum, cell targets, scan shift
 through all 74 chains and the four-state reset check.
 
 Release 1.0 (tag `v1.0`, d300ceb) went out from runs L26 and T36 and is
-not signed off either; this build supersedes it. It holds the BIST repair
-below, and no earlier ECO script or metal patch exists outside the flow.
+not signed off either. This build supersedes it and holds the BIST repair
+(175d0c9). No earlier ECO script or metal patch exists outside the flow.
 The top's slew stage with a routed patch (`flow/scripts/eco_slew.tcl`) is
 no longer part of the build; it runs at d5e4cc6 when
 `FILL_SOURCE_kelso_vfu=5_6_eco_slew` is given to make, and its patch cannot
