@@ -212,6 +212,7 @@ package vfu_testbench_pkg;
     bit deferred_epoch [8] = '{default: 1'b0};
     int deferred_beats [8] = '{default: 0};
     logic [3:0] accepted_load_tags [$];
+    int accepted_load_serials [$];
 
     // TEST MODE
     // Operations accepted while the macros are held off leave the register file as it was.
@@ -253,6 +254,7 @@ package vfu_testbench_pkg;
     } load_track_t;
 
     load_track_t load_track [int];
+    int beat0_write_edge [int];             // bank write edge of beat 0 of each completed load, by serial
     int latency_checks = 0;
     int worst_in_order_latency = 0;
     int worst_buffered_latency = 0;
@@ -808,6 +810,7 @@ package vfu_testbench_pkg;
           entry = int'(op.entry);
           last_load_tag = {op.epoch, op.entry};
           accepted_load_tags.push_back({op.epoch, op.entry});
+          accepted_load_serials.push_back(serial);
           if (entry_allocated[entry]) begin
             entry_deferred[entry] = 1'b1;
             deferred_serial[entry] = serial;
@@ -1022,6 +1025,7 @@ package vfu_testbench_pkg;
             entry_received[entry] = 8'd0;
           end
         end
+        if (load_track.exists(record.serial)) beat0_write_edge[record.serial] = load_track[record.serial].write_edge[0];
         load_track.delete(record.serial);
       end
       if (record.measure) measured_completions.push_back(cycle);
@@ -2955,7 +2959,8 @@ package vfu_testbench_pkg;
       check_counters("entry reuse after reset");
       load_naming_allocated_entry(6);
       load_naming_allocated_entry(1);
-      for (int trial = 0; trial < 3; trial++) loads_behind_writer(4 + 9 * trial);
+      for (int trial = 0; trial < 3; trial++) loads_behind_writer(4 + 9 * trial, -1);
+      for (int set = 0; set < 2; set++) loads_behind_writer(8 + 9 * set, set);
       for (int v = 0; v < 32; v++) push_store(v, 64);
       wait_quiet();
       print_load_latency();
@@ -2967,18 +2972,37 @@ package vfu_testbench_pkg;
     // load's in a shuffled order, and A's last, so B to E dispatch on consecutive edges with their 32 beats in
     // the buffer. Four reserved operations wait behind E to keep the queue full, so that every dispatch of B
     // to E shows on the issue port.
-    task loads_behind_writer(input int v);
+    //
+    // B starts the drain, since it dispatches first, and by the specification's Draining section C, D and E
+    // then follow in turn in entry order from the first entry above B's, wrapping round after entry 7. Their
+    // beats 0 reach the banks in that order. With entry_set at -1 the bench picks the entries as for any
+    // load; entry sets 0 and 1 name them, so that the turn wraps round and differs from a fixed priority.
+    task loads_behind_writer(input int v, input int entry_set);
+      int chosen_entries [2][5] = '{'{1, 5, 2, 0, 7}, '{3, 6, 7, 4, 1}};
       logic [2047:0] memory [5];
       logic [3:0] tags [5];
+      int serials [5];
+      int edges [5];
+      int expected [$];
+      int observed [$];
+      int last;
+      bit same;
 
       accepted_load_tags.delete();
+      accepted_load_serials.delete();
+      beat0_write_edge.delete();
       for (int k = 0; k < 5; k++) begin
         memory[k] = random_vector(3);
         push_load((k == 0) ? v : v + k - 1, 64, random_range(0, 7), memory[k], ORDER_NONE);
+        if (entry_set >= 0) begin
+          issue_queue[$].auto_entry = 1'b0;
+          issue_queue[$].op.entry = 3'(chosen_entries[entry_set][k]);
+        end
       end
       for (int k = 0; k < 4; k++) push_op(make_arith(4'd10 + 4'(k), 1'b0, 0, 0, 0, 0, 64));
       while (accepted_load_tags.size() < 5) next_core_tick();
       foreach (tags[k]) tags[k] = accepted_load_tags[k];
+      foreach (serials[k]) serials[k] = accepted_load_serials[k];
 
       // B, C, D and E shuffled, then A in order
       for (int n = 1; n <= 5; n++) begin
@@ -2999,7 +3023,68 @@ package vfu_testbench_pkg;
         foreach (order[i]) push_raw_beat(tags[k], order[i], load_beat_data(memory[k], order[i]), cycle);
       end
       wait_quiet();
+
+      // drain order of B to E: the turn from the specification against the order of their beats 0 at the banks
+      expected.push_back(1);
+      last = int'(tags[1][2:0]);
+      while (expected.size() < 4) begin
+        int pick;
+        int distance;
+
+        pick = -1;
+        distance = 8;
+        for (int k = 2; k <= 4; k++) begin
+          int d;
+          bit taken;
+
+          taken = 1'b0;
+          foreach (expected[i]) taken = taken || expected[i] == k;
+          if (taken) continue;
+          d = (int'(tags[k][2:0]) - last + 7) % 8;
+          if (d < distance) begin
+            distance = d;
+            pick = k;
+          end
+        end
+        expected.push_back(pick);
+        last = int'(tags[pick][2:0]);
+      end
+      for (int k = 1; k <= 4; k++) begin
+        int at;
+
+        if (!beat0_write_edge.exists(serials[k])) beat0_write_edge[serials[k]] = -1;
+        edges[k] = beat0_write_edge[serials[k]];
+        at = observed.size();
+        for (int i = 0; i < observed.size(); i++) begin
+          if (edges[k] < edges[observed[i]]) begin
+            at = i;
+            break;
+          end
+        end
+        observed.insert(at, k);
+      end
+      same = edges[1] >= 0 && edges[2] >= 0 && edges[3] >= 0 && edges[4] >= 0;
+      foreach (expected[i]) same = same && observed[i] == expected[i];
+      if (!check(same)) begin
+        report($sformatf("drain order of loads B to E (entries %0d, %0d, %0d, %0d): expected %s, seen %s, beats 0 written at edges %0d, %0d, %0d, %0d",
+                         tags[1][2:0], tags[2][2:0], tags[3][2:0], tags[4][2:0], load_names(expected), load_names(observed),
+                         edges[1], edges[2], edges[3], edges[4]));
+      end
     endtask
+
+    function string load_names(int order [$]);
+      string text;
+
+      text = "";
+      foreach (order[i]) begin
+        byte letter;
+
+        letter = 8'd65 + 8'(order[i]);
+        if (i != 0) text = {text, " "};
+        text = {text, $sformatf("%c", letter)};
+      end
+      return text;
+    endfunction
 
     // A younger load must not pass an older reader of its register. The multiply-add reads v1 as A and v2 as
     // B while v2 is still loading, so its lanes wait at slot 4. The load of v1 beside it has all its beats
