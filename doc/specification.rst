@@ -1824,10 +1824,14 @@ Known misses and weaknesses
   and C, D and E wait behind it. The cache returns all 32 beats of B to E, each
   load's beats in a shuffled order, and then A's eight beats. A completes, and
   B, C, D and E dispatch in four consecutive cycles with every beat buffered.
-  The buffer drains B's beats, then C's, D's and E's. The loads run at
-  ab5b92e measures 24 cycles for the worst beat, beat 0 of E, which crosses
-  after the 24 beats of B, C and D (``bench_max_load_beat_latency_max_buffered``,
-  pending). Beats in order take at most 3 cycles.
+  B drains first, and C, D and E follow in the turn from B's entry
+  (Draining). The load served last sends its beat 0 after the 24 beats of
+  the other three: 24 cycles when it is E, the last to dispatch, and 26
+  when it is C, which dispatched two cycles before E. The loads run at
+  c422732 holds both cases (with entries 1, 5, 2, 0 and 7 for A to E the
+  turn serves B, E, D and C) and measures 26 cycles for the worst beat
+  (``bench_max_load_beat_latency_max_buffered``, pending). Beats in order
+  take at most 3 cycles.
 
 Verification
 ============

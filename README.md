@@ -34,10 +34,12 @@ goals check stands open on five latency goals, all in `signoff/pending`:
   accumulate chain dispatches every 32 cycles against 16, because the
   dispatch rules hold an arithmetic operation while an in-flight one
   writes or reads its `vd`.
-- Load data reaches its bank in up to 24 cycles against 6 when several
-  dispatched loads have all their beats buffered (the loads run), because
-  the buffer serves a load under way before it starts another. Beats in
-  order take 3 cycles.
+- Load data reaches its bank in up to 26 cycles against 6 when several
+  dispatched loads have all their beats buffered (the loads run at
+  c422732; 24 in the sign-off run of T37, whose loads run had no case in
+  which the turn serves an earlier-dispatched load last), because the
+  buffer serves a load under way before it starts another. Beats in order
+  take 3 cycles.
 
 The bist run's check of BIST's start and length from the port edges
 (6f61579) came after that sign-off run; `make ci` at 6f61579 runs it at
@@ -73,7 +75,7 @@ final databases.
 | SLVT at most 28% of cells | 24.5% (31,955 of 130,610 cells, the lane counted four times) | L27, T37 |
 | Eight multiply-adds per cycle (four per pipe) | 4.00 per cycle with the one pipe built (`madd_rate_vs_plan` passes) | bench `workload` |
 | A result reaches a dependent operand in at most 8 cycles | direct A, B and C operands 8; **missed**: routed B 13, a consumer one element longer 11, accumulate 18 and its interval 32 against 16 | bench `chaining`, T37 |
-| Load data reaches its bank in at most 6 cycles | **missed**: 24 cycles for beat 0 of the last of four loads whose beats are all buffered; beats in order 3 | bench `loads`, T37 |
+| Load data reaches its bank in at most 6 cycles | **missed**: 26 cycles for beat 0 of the second of four loads whose beats are all buffered, which the turn in entry order serves last (24 in T37's sign-off run, which had no such case); beats in order 3 | bench `loads` at c422732 |
 | Outline fixed at RTL freeze | lane 62.64 x 123.93 um (7,763 um2), top 308.88 x 169.02 um (52,207 um2, 1.83:1); goals pass | L27, T37 |
 | Lane 53% at floorplan, channels at most 12 um | the RTL fills 51.8% of the fixed lane core at floorplan; channels of 10 um | L27, T37 |
 | Lane about 24,000 cells, top about 18,000 of its own | lane 22,254 logic cells; top 19,856 synthesized cells with buffers and ties (sign-off's `synth_cells`) | L27, T37 |
@@ -155,6 +157,14 @@ Weaknesses found and resolved or explained:
   result would have landed unseen. It now checks function only, and a bank
   read count per chained pair catches the three lane mutants that only
   slowed a chained consumer.
+- The loads run never checked the buffer's drain order. The bench picked
+  consecutive entries for the loads that drain together, where the turn in
+  entry order and a fixed priority agree, so a buffer whose last-read
+  register never loaded passed every run. The run now checks the order in
+  which those loads' beats 0 reach the banks against the turn, with two
+  more trials whose entries wrap round (c422732); on an RTL copy with that
+  register's load removed it fails. The new trials also give the worst
+  buffered load beat, 26 cycles.
 - The load latency figure was taken for beats returned in order only and
   with an allowance for other loads' beats. Every beat is now measured from
   its start cycle without it, and the miss is listed.
