@@ -42,8 +42,9 @@ goals check stands open on five latency goals, all in `signoff/pending`:
   take 3 cycles.
 
 The bist run's check of BIST's start and length from the port edges
-(6f61579) came after that sign-off run; `make ci` at 6f61579 runs it at
-both levels and passes (ci: 10 passed).
+(6f61579) and the loads run's check of the buffer's drain order (c422732)
+came after that sign-off run; `make ci` at c422732 runs both at both
+levels and passes (ci: 10 passed).
 
 Every project check passes on L27 and T37: flat timing, flat clock
 insertion and skew, power ratios, the IR sum, cell targets, scan shift
